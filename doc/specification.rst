@@ -1,0 +1,714 @@
+.. ===========================================================================
+.. specification.rst
+.. Piestewa-CSI design specification
+.. ===========================================================================
+
+==============================
+Piestewa-CSI specification
+==============================
+
+1. Design
+=========
+
+Piestewa-CSI computes a Rel-15 Type II CSI report (TS 38.214, clause
+5.2.2.2.3) for one downlink carrier of a handset modem. The antenna
+configuration is fixed at 32 CSI-RS ports, N1 = N2 = 4 with two
+polarizations, O1 = O2 = 4, up to L = 4 beams, rank 1 or 2 and 19 subbands.
+The block is one flat ASAP7 level named ``csi_engine``, clocked at
+1.47456 GHz, with thirteen SRAM macros and about 80,000 placed cells.
+
+Channel estimation sends covariance and eigenvector sets on the west
+stream, and the block stores them in SRAM. On a START command a beam search
+runs over the 256 oversampled DFT beams in 16 orthogonal groups, and the
+group whose L strongest beams carry the most power wins. The same lanes then
+project the eigenvectors of the 19 subbands onto the chosen beams. A
+quantizer turns the stored coefficients into wideband amplitudes, subband
+amplitudes and phases, and a packer sends a 16-word report on the east
+stream at a fixed cycle. Control and status use AXI4-Lite on the north
+edge. The ports, the register map and the report frame are given in the
+interface specification (doc/interface.rst).
+
+The units and their instance names are listed in the following table.
+
+========================= ==================================================== =========
+Instance                  Function                                             Clock
+========================= ==================================================== =========
+u_axi                     AXI4-Lite slave adapter                              axi_clk
+u_csr                     registers, shadow configuration, status, interrupt   axi_clk
+u_bridge                  START and event transfer between the clocks          both
+u_ingest                  west stream receiver, buffer table, bank writes      core_clk
+u_cov[0:7]                covariance bank wrappers, one per carrier            core_clk
+u_eig[0:3]                eigenvector bank wrappers                            core_clk
+u_seq                     report sequencer and fixed-latency counter           core_clk
+u_bcast                   bank read multiplexer and broadcast registers        core_clk
+u_lane[0:LANES-1]         rotate-and-accumulate lanes                          core_clk
+u_select                  top-L selection and group decision                   core_clk
+u_collect                 coefficient rounding, store writes, wideband power   core_clk
+u_coef                    coefficient store wrapper                            core_clk
+u_quant                   strongest coefficient, amplitude and phase           core_clk
+u_pack                    report frame assembly and east stream                core_clk
+========================= ==================================================== =========
+
+SRAM macros, clock gates and reset synchronizers are instantiated only
+inside the wrappers ``sram_256x64``, ``sram_256x128``, ``sram_64x256``,
+``clock_gate`` and ``reset_sync``.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The two clocks come from the chip's clock controller and share one source.
+Their rising edges are aligned at every second core_clk edge.
+
+=========== ============ ================== ================= ================
+Clock       Period       Frequency          Setup uncertainty Hold uncertainty
+=========== ============ ================== ================= ================
+core_clk    678.168 ps   1474.56 MHz        20 ps             8 ps
+axi_clk     1356.336 ps  737.28 MHz         40 ps             8 ps
+=========== ============ ================== ================= ================
+
+Paths between the clocks are timed as synchronous paths of one core_clk
+period in both directions, and no synchronizer sits on them. START crosses
+as a pulse one axi_clk cycle long. The core samples it at two consecutive
+core_clk edges and acts on the first edge at which it is high, so a START is
+taken exactly once. A toggle is not used, because a reset of one domain
+alone would leave the two copies unequal and start a report that nobody
+asked for. An event from the core (done, a missing buffer, a stream error)
+is held for two core_clk cycles, so that exactly one axi_clk edge samples
+it.
+
+2.2 Resets
+----------
+
+Each clock has its own active-low reset pin, ``core_rst_n`` and
+``axi_rst_n``. Each pin enters a ``reset_sync`` wrapper, which contains two
+flip-flops of the kit's asynchronous-reset type (DFFASRHQNx1). Their output
+asserts as soon as the pin falls and releases after two clock edges once the
+pin has risen. Two plain flip-flops on the same clock follow it:
+
+* ``reset_early`` is the synchronizer output delayed by one edge. It forces
+  the domain's ready outputs low (``est_ready`` in the core domain,
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in the AXI
+  domain).
+* ``reset`` is ``reset_early`` delayed by one more edge. It is the only
+  reset seen by the domain's logic, by the ORed clock-gate enables, and by
+  the other domain (STATUS.CORE_RESET).
+
+A reset therefore asserts in the logic two edges after the pin falls, in
+step with the domain's clock, and no flop outside the synchronizer is ever
+reset asynchronously. Because the readies fall one edge before the logic
+enters reset, every transfer that a port accepts is taken by logic that is
+not in reset at that edge. ASAP7 scan flip-flops have no reset pin, so
+every reset outside ``reset_sync`` is synchronous.
+
+Each clock-gate enable is ORed with its domain's ``reset``, so registers
+behind a gate see clock edges throughout the reset.
+
+The effects of one reset alone are as follows.
+
+* ``core_rst_n`` stops a running report, drops ``rpt_valid`` without
+  ``rpt_last``, clears every buffer valid flag and lock, and holds
+  ``est_ready`` low. STATUS.CORE_RESET reads 1 while the core logic is in
+  reset. If a START was pending (accepted but not finished), the AXI domain
+  sets ABORTED and clears PENDING at the first axi_clk edge that sees
+  CORE_RESET. A START written while CORE_RESET reads 1 is ignored and sets
+  START_IGNORED.
+* ``axi_rst_n`` returns every register to its reset value and holds ``irq``
+  and the AXI ready outputs low. A running report completes on the east
+  stream. Its done event is dropped if it arrives while the AXI domain is in
+  reset. BUSY is a live view of the core, so software can see the running
+  report after the reset ends, and a START is ignored until BUSY falls.
+
+2.3 Minimum reset length
+------------------------
+
+The minimum low time of each reset pin is four cycles of its own clock:
+2.713 ns for ``core_rst_n`` and 5.425 ns for ``axi_rst_n``. The derivation
+is below. A pin held low for n cycles keeps ``reset`` high for at least
+n + 1 cycles.
+
+* The clock gates need ``reset`` high for two cycles: one for the gate's
+  latch to open on the ORed enable and one gated edge for the registers.
+* The AXI domain must see CORE_RESET at one axi_clk edge at least, which
+  needs two core_clk cycles of ``reset``.
+* The core pipeline, the lanes and the bank wrappers clear at one edge of
+  ``reset``, and a bank wrapper's input register drops the access at the
+  same edge.
+* The START pulse is one axi_clk cycle (two core_clk cycles) long. A
+  ``core_rst_n`` of four core cycles covers the whole pulse, so a START in
+  flight is either taken before the reset or dropped with ABORTED set.
+* An ``axi_rst_n`` of four axi_clk cycles keeps the AXI logic in reset for
+  five, longer than any AXI response (one cycle) and the START pulse.
+
+Four cycles leave one cycle of margin above the three that these items
+need, and the testbench applies each reset at exactly four cycles, alone
+and together.
+
+2.4 Modes
+---------
+
+================ ============= ========= =====================================
+Mode             test_mode     scan_en   Clocks
+================ ============= ========= =====================================
+func             0             0         core_clk 678.168 ps, axi_clk 1356.336 ps
+shift            1             1         both 5.0 ns (200 MHz) from the tester
+================ ============= ========= =====================================
+
+In test mode each ``reset_sync`` passes its pin straight through, so that
+the tester controls the reset. All flip-flops but the eight in the reset
+synchronizers are scan flip-flops in eight chains, and no chain mixes
+core_clk and axi_clk. The clock gates take ``scan_en`` on their test enable.
+Bank chip enables are held low while ``scan_en`` is 1.
+
+3. Data flow
+============
+
+Covariance and eigenvector sets arrive on the west stream (formats in the
+interface specification). ``u_ingest`` writes each set into the buffer that
+the buffer table assigns (section 6). On START, ``u_seq`` commits the
+configuration, has ``u_ingest`` lock the covariance buffer and eigenvector
+slot of CONFIG.CARRIER, and runs a fixed schedule (section 5).
+
+During beam search ``u_seq`` reads the locked covariance buffer one word
+every second cycle. ``u_bcast`` selects the bank, splits the word into its
+two entries and broadcasts one entry a cycle, with its element indices and
+flags, through a register tree to every lane. Each lane computes the beam
+power of one beam. At the end of each pass the lane results move into a
+shift chain of hold registers and leave one a cycle towards ``u_select``,
+while the next pass runs.
+
+``u_select`` keeps the L strongest beams of each group, sums them, and
+keeps the best group. After the last group it sorts the chosen beams by
+ascending index and gives them to the lanes. During projection ``u_seq``
+reads the two layer banks of the locked eigenvector slot one word every
+fourth cycle, and ``u_bcast`` broadcasts one port a cycle. Each lane
+computes the real or imaginary part of one coefficient. ``u_collect`` rounds
+each result to 16 bits, assembles one store word for each subband and layer
+in ``u_coef``, and sums the wideband power of each coefficient.
+
+``u_quant`` then finds the strongest coefficient of each layer, quantizes
+the wideband amplitudes, reads the store back and quantizes the subband
+amplitudes and phases. ``u_pack`` assembles the 16-word frame and sends it at
+fixed cycles.
+
+4. Arithmetic
+=============
+
+Every number in this section is exact. The reference model in model/
+implements the same rules, and the report must match it bit for bit.
+
+4.1 Number formats
+------------------
+
+=============================== ========================================
+Quantity                        Format
+=============================== ========================================
+Covariance, eigenvector entry   16-bit two's complement real and imaginary
+Twiddle C_k, S_k                12-bit two's complement
+Lane accumulator                40-bit two's complement
+Stored coefficient              16-bit two's complement real and imaginary
+Wideband power                  37-bit unsigned
+=============================== ========================================
+
+4.2 Twiddles
+------------
+
+The twiddle w_k = exp(j 2 pi k / 16) is stored as C_k = round(1024 cos(2 pi
+k / 16)) and S_k = round(1024 sin(2 pi k / 16)). The table gives k = 0 to 7.
+For k = 8 to 15, C_k = -C_(k-8) and S_k = -S_(k-8).
+
+=== ====== ======
+k   C_k    S_k
+=== ====== ======
+0   1024   0
+1   946    392
+2   724    724
+3   392    946
+4   0      1024
+5   -392   946
+6   -724   724
+7   -946   392
+=== ====== ======
+
+4.3 Beams and elements
+----------------------
+
+Element e (0 to 15) of one polarization has e = 4 n1 + n2 with n1, n2 in
+0 to 3. Port p (0 to 31) is element p mod 16 of polarization p div 16.
+
+Beam (m1, m2), m1 and m2 in 0 to 15, has the phase index phi_e = (m1 n1 +
+m2 n2) mod 16 at element e, so its steering vector is b_e = w_(phi_e).
+Group g (0 to 15) has q1 = g div 4 and q2 = g mod 4. Beam u (0 to 15)
+inside the group has u1 = u mod 4 and u2 = u div 4, and
+
+    m1 = 4 u1 + q1,   m2 = 4 u2 + q2.
+
+The beam index u = 4 u2 + u1 equals the index n = N1 n2 + n1 of the Type II
+codebook, so ascending u is the codebook's order of beams.
+
+4.4 Beam power
+--------------
+
+Covariance entry R(e, f) is given for e <= f. Entry t (0 to 135) of a set is
+R(e, f) in row-major order of the upper triangle: t = 0 is R(0, 0), t = 15 is
+R(0, 15), t = 16 is R(1, 1), and t = 135 is R(15, 15). For each entry the
+lane of beam (m1, m2) uses
+
+    k = (phi_f - phi_e) mod 16 = (m1 (n1_f - n1_e) + m2 (n2_f - n2_e)) mod 16
+
+and weight a = 1 when e = f, a = 2 when e < f, and adds
+
+    acc = acc + a (C_k x_re - S_k x_im)
+
+where x is R(e, f). The first entry of a pass starts from zero. After 136
+entries the accumulator holds 1024 times b^H R b, the beam power. Its
+magnitude is below 2^34 for any input, so 40 bits never overflow. Beam
+powers are signed and are compared as signed values.
+
+4.5 Group decision
+------------------
+
+For each group g, the L beams of largest power are chosen. A tie between
+beams goes to the lower u. The group metric is the sum of the chosen powers
+(below 2^36 in magnitude, held in 40 bits). The group of largest metric
+wins, and a tie goes to the lower g. The report gives the winner as
+i1,1 = (q1, q2).
+
+The chosen beams are sorted by ascending u into n_0 < n_1 < ... < n_(L-1).
+Beam index b (0 to L-1) of a coefficient refers to n_b. The combinatorial
+index is
+
+    i1,2 = sum over b = 0 .. L-1 of C(15 - n_b, L - b)
+
+where C(x, y) is the binomial coefficient, and 0 when x < y.
+
+4.6 Projection
+--------------
+
+For layer r (0, 1), beam b, polarization pol (0, 1) and subband s (0 to 18),
+with v the eigenvector entry of port 16 pol + e, the lane of the real part
+uses k = (-phi_e) mod 16 and the lane of the imaginary part uses
+k = (-phi_e - 4) mod 16, both with weight 1:
+
+    acc_re = sum over e of (C_k v_re - S_k v_im),   k = (-phi_e) mod 16
+    acc_im = sum over e of (C_k v_re - S_k v_im),   k = (-phi_e - 4) mod 16
+
+This is 1024 times the projection b^H v of the polarization's 16 entries.
+Each sum is rounded to 16 bits by
+
+    y = (acc + 8192) >> 14     (arithmetic shift, so floor)
+    stored = 32767 if y > 32767, -32768 if y < -32768, else y
+
+which is round to nearest with ties towards plus infinity, followed by
+saturation. The stored coefficient of layer r, subband s and index
+i = b + L pol (0 to 2L - 1) is c(r, s, i) = (stored_re, stored_im).
+
+4.7 Wideband power and strongest coefficient
+--------------------------------------------
+
+The wideband power of coefficient i of layer r is
+
+    P(r, i) = sum over s of (c_re^2 + c_im^2)
+
+over the stored values, below 2^37. The strongest coefficient i*(r) of layer
+r is the index i in 0 to 2L - 1 of largest P(r, i), and a tie goes to the
+lower i. The report gives it as i1,3 of the layer.
+
+4.8 Wideband amplitude
+----------------------
+
+With P* = P(r, i*), the wideband amplitude index k1 (0 to 7) of coefficient
+i is the number of n in 0 to 6 for which
+
+    32768 * 2^n * P(r, i) >= 23170 * P*
+
+holds. The constant 23170 is round(32768 / sqrt(2)), so each decision lies
+at the geometric mean of two neighbouring power levels 2^-(7 - k1). The
+strongest coefficient always has k1 = 7. When every P(r, i) is zero, every
+coefficient has k1 = 7.
+
+4.9 Priority order
+------------------
+
+The coefficients of a layer are ranked once per report. The strongest has
+position 0. The others, i in 0 to 2L - 1 without i*, take positions 1 to
+2L - 1 in order of decreasing k1, and of increasing i where k1 is equal. The
+subband fields of the report are listed in this order (interface
+specification, section 5), and K2 = 4 for L = 2 or 3 and K2 = 6 for L = 4.
+
+When subband amplitude is on, a coefficient with k1 > 0 and a position of 1
+to K2 - 1 gets a subband amplitude and a phase of the configured alphabet
+(8PSK or QPSK). Any other coefficient with k1 > 0 gets a QPSK phase and no
+subband amplitude. When subband amplitude is off, every coefficient with
+k1 > 0 gets a phase of the configured alphabet and no subband amplitude.
+The strongest coefficient and every coefficient with k1 = 0 report nothing.
+
+4.10 Subband amplitude
+----------------------
+
+For subband s, with c = c(r, s, i) and c* = c(r, s, i*), the subband
+amplitude index k2 is 1 (amplitude 1) when
+
+    32768 * |c|^2 * 2^(7 - k1) >= 23170 * |c*|^2
+
+and 0 (amplitude sqrt(0.5)) otherwise, with |c|^2 = c_re^2 + c_im^2.
+
+4.11 Phase
+----------
+
+The phase is taken relative to the strongest coefficient of the same layer
+and subband:
+
+    x = c_re c*_re + c_im c*_im,   y = c_im c*_re - c_re c*_im
+
+both 33-bit signed, with ax = |x| and ay = |y|. For 8PSK (c in 0 to 7):
+
+* if 32768 ay <= 13573 ax, then c = 0 when x >= 0, else c = 4;
+* else if 32768 ax <= 13573 ay, then c = 2 when y > 0, else c = 6;
+* else c = 1, 3, 5 or 7 for (x > 0, y > 0), (x < 0, y > 0), (x < 0, y < 0)
+  and (x > 0, y < 0).
+
+The constant 13573 is round(32768 tan(22.5 degrees)). For QPSK (c in 0 to
+3), c = 0 when ay <= ax and x >= 0, c = 2 when ay <= ax and x < 0, c = 1 when
+ay > ax and y > 0, and c = 3 otherwise.
+
+4.12 Rank and invalid reports
+-----------------------------
+
+At rank 1 every field of layer 1 is zero. When the covariance buffer or the
+eigenvector slot is missing at START, the lanes receive zero entries in
+place of the missing data and the schedule is unchanged, but the report is
+marked invalid, and every field other than the header's flags, carrier and
+configuration is zero.
+
+5. Schedule and latency
+=======================
+
+5.1 Lane work
+-------------
+
+Every lane works on one beam or projection job each cycle. LANES is 8 or
+16; these are the only values in the accepted range of 8 to 24 that divide
+both the 256 beams and the 16 projection jobs. At 12 lanes the schedule
+would take 4,208 cycles against the 3,928 allowed, at 24 lanes 2,104
+against 2,072, and 44,544/20 is not a whole number, so elaboration stops on
+any other value.
+
+Beam search takes 256/LANES passes of 136 cycles. At LANES = 16, pass p is
+group g = p and lane j has beam u = j. At LANES = 8, pass p is group
+g = p div 2 and lane j has beam u = 8 (p mod 2) + j. The lane results leave
+in ascending u.
+
+Projection takes 38 x 16/LANES passes of 16 cycles, one cycle an element
+e. The passes run in the order subband s (0 to 18), polarization pol (0, 1),
+then half h (0 at 16 lanes, 0 and 1 at 8 lanes). Job j (0 to 15) is layer
+r = j div 8, beam b = (j mod 8) div 2, real part for even j and imaginary
+part for odd j. Lane l takes job j = l at 16 lanes, and j = 8 h + l at 8
+lanes. Jobs with b >= L compute values that nothing uses.
+
+    lane cycles = 136 x 256/LANES + 16 x 38 x 16/LANES = 44,544/LANES
+
+which is 2,784 cycles at 16 lanes and 5,568 at 8.
+
+5.2 Fixed latency
+-----------------
+
+The report's last word is sampled by the receiver at the core_clk edge
+44,544/LANES + 216 edges after the edge that accepts the START write (the
+later of the AW and W handshakes of the CTRL write), whatever the data. That
+is 3,000 cycles at 16 lanes and 5,784 at 8. The frame occupies the sixteen
+cycles that end there, with ``rpt_valid`` high in each and ``rpt_last`` in
+the last. The 216-cycle allowance was budgeted as follows at LANES = 16.
+
+================================================================ =======
+Step                                                             Cycles
+================================================================ =======
+START taken, commit, read pipeline, broadcast tree, lane stages  12
+Last group drained, top-L selection, group decision, lane set-up 40
+Last subband drained into the coefficient store                  30
+Strongest coefficients and wideband amplitudes                   10
+Subband quantization, 38 words at two cycles a word              86
+Emission of the 16-word frame                                    16
+Margin                                                           22
+================================================================ =======
+
+``u_seq`` counts the fixed latency from the START and triggers the frame at
+its fixed cycle. The quantizer must have finished every field of a word by
+that word's cycle. An assertion in ``u_pack`` checks that no word is sent
+before its fields are final. BUSY falls with the last word, and the next
+START is taken from the following cycle.
+
+6. Memories
+===========
+
+6.1 Banks
+---------
+
+Every memory is a kit macro behind a wrapper. All are single-port, so a
+bank can read or write in one cycle, not both.
+
+============ ================= ==================================================
+Instance     Macro             Content
+============ ================= ==================================================
+u_cov[c]     fakeram_256x64    carrier c, buffer b at words 128 b to 128 b + 67
+u_eig[2o+r]  fakeram_256x128   slot o, layer r, word 8 s + p div 4
+u_coef       fakeram7_64x256   word 2 s + r: eight coefficients, i at bits 32 i
+============ ================= ==================================================
+
+A covariance word holds entries 2w and 2w + 1 of a buffer at bits [31:0] and
+[63:32]. An eigenvector word holds ports 4 (p div 4) to 4 (p div 4) + 3 of
+one subband and layer, port p at bits [32 (p mod 4) + 31 : 32 (p mod 4)]. In
+every entry the real part is in the low 16 bits. A coefficient store word
+holds coefficient i at bits [32 i + 31 : 32 i], real part low, and slots
+2L to 7 are zero.
+
+A wrapper registers every request, drives the macro from those registers,
+and registers the read data. A read requested before edge E is available in
+``rd_data`` from edge E + 2, and ``rd_data`` holds until the next read
+completes, so ``rd_out`` is never used after a cycle with ``ce_in`` low.
+Each wrapper gates its bank's clock with an ICG enabled by the registered
+access, ORed with ``reset``, because the macro's Liberty charges 1.345 pJ on
+every clock edge, accessed or not. The gate's test enable is ``scan_en``,
+and the chip enable is forced low while ``scan_en`` is 1.
+
+All three macros get simulation models of the project's own
+(tb/models/). The kit's models of the 256x64 and 256x128 banks OR a write
+into the old word, and the 64x256 has only an empty stub. In the project's
+models a write replaces the whole word, and ``rd_out`` is unknown after a
+clock edge with ``ce_in`` low.
+
+6.2 Buffer table
+----------------
+
+``u_ingest`` keeps, for each carrier c, a valid flag for buffers 0 and 1
+and the index of the latest complete buffer, ``latest[c]``. For each
+eigenvector slot o it keeps a valid flag and a 3-bit carrier tag, and it
+keeps the index of the newer complete slot, ``newer``. All are zero after
+reset.
+
+At START, taken at one core_clk edge, ``u_ingest`` locks:
+
+* the covariance buffer ``latest[c]`` of c = CONFIG.CARRIER, when it is
+  valid;
+* the eigenvector slot whose tag equals c and that is valid, the newer one
+  if both match.
+
+A lock holds until the report's last word, or until a core reset.
+
+The first beat of a set chooses its buffer:
+
+* covariance set of carrier c: buffer 1 - b if buffer b of carrier c is
+  locked, else buffer 1 - ``latest[c]``;
+* eigenvector set: slot 1 - o if slot o is locked, else slot 1 - ``newer``.
+
+The chosen buffer's valid flag clears at the first beat, and an eigenvector
+slot takes the set's carrier tag there. At the last beat of a good set the
+flag sets and ``latest[c]`` or ``newer`` points at the buffer. A dropped set
+leaves its buffer invalid.
+
+When START is taken at the same edge as the first beat of a set, START acts
+first: the lock is made from the state before the beat, and the beat then
+chooses its buffer with that lock in force. Both choices are made in
+``u_ingest`` from the same cycle's state, so a set can never be written into
+the buffer that a report has just locked.
+
+6.3 Reads, writes and missing buffers
+-------------------------------------
+
+Beam search reads the locked covariance buffer one word every second cycle.
+A write to the same bank takes the other cycles. A covariance beat is two
+bank words, so the west stream is throttled to one covariance beat in four
+cycles for the carrier being read, and one in two for the others.
+Eigenvector beats are one bank word each and are taken every cycle. New
+eigenvector sets go to the other slot while one is locked, so eigenvector
+reads and writes never meet on one bank.
+
+If no covariance buffer is valid for the carrier, or no eigenvector slot
+matches, the report still runs its fixed schedule. Nothing is locked for the
+missing kind, no bank of that kind is read, and the lanes receive zero
+entries in its place. The report is marked invalid, NO_COVARIANCE or
+NO_EIGENVECTORS is set, and an arriving set is written as if no report were
+running.
+
+7. Floorplan
+============
+
+The outline is a 2:1 rectangle with west and east on the short edges. It is
+sized at RTL freeze for 62% starting utilization, counting standard cells,
+taps and macros over the core area. The estimate before synthesis is below.
+
+============================== =========
+Item                           Area
+============================== =========
+8 banks of 16.72 x 42.0 um     5,618 um2
+4 banks of 16.72 x 84.0 um     5,618 um2
+1 bank of 33.25 x 46.8 um      1,556 um2
+80,000 cells at 0.12 um2       9,600 um2
+Core at 62%                    36,100 um2
+============================== =========
+
+This gives a core of about 269 x 134 um. The core height is
+sqrt((12,792 + 0.12 N) / 1.24) um for N cells, so the 126 um stacks of an
+eigenvector bank over a covariance bank fit only above about 68,000 cells.
+The stack plan is therefore chosen from the frozen cell count: six stacks
+(four of an eigenvector bank over a covariance bank, two of two covariance
+banks) at that size and above, and stacks of at most 84 um below it.
+
+Data flows from west to east, and the regions follow it. The est_ input
+registers sit in a strip along the west edge. The twelve input banks fill
+the western half in face-to-face pairs of stacks, one in orientation MY with
+its pins facing east and one in R0 with its pins facing west. Each pair's
+channel holds the wrappers' registers and the first level of the read
+multiplexer. The broadcast root sits at mid-height east of the banks, and
+the lanes form an array east of it, with the result chain running through
+them to ``u_select`` and ``u_collect``. The coefficient store is placed east
+of the lanes with its pins facing them, beside ``u_quant`` and ``u_pack``,
+and the rpt_ registers sit along the east edge. The register bank sits under
+the north edge. Macros keep orientations R0 or MY, because their pins lie on
+M4 along one vertical edge.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
+rails, M5 and M6 straps over the core and across the banks' M4 supply pins,
+M7 straps and an M8 and M9 mesh, fed at modelled bump pads.
+
+8. Clock structure
+==================
+
+core_clk has one balanced tree, and the banks' clock pins hang on the
+register tree through their wrappers' ICGs. The banks are clocked about
+50 ps early, because every macro input needs 50 ps of hold at every corner
+and a wrapper flop's clock-to-output at FF is about that much. The read side
+gains the same 50 ps. axi_clk's tree is balanced to the same insertion delay
+at the registers that cross between the clocks.
+
+Clock gates (the kit's ICG cell) stand in each bank wrapper and in front of
+the lanes, the collector and the quantizer, which are gated off between
+reports.
+
+9. Power and IR budget
+======================
+
+Static IR drop must stay within 2.5% of the supply on each rail (17.5 mV at
+0.7 V). The banks are counted at 3 mW for each 256x64 and 5 mW for each
+256x128 at full rate. No figure is given for the 64x256 coefficient store,
+so 5 mW is used, as an estimate. That makes 49 mW of bank power, of which
+44 mW sits in the western half (about 134 x 134 um), so the grid is densest
+there. Without the bank clock gates the free-running clocks of the thirteen
+banks would draw about 52 mW more (1.345 pJ on each rising and each falling
+edge, 13 banks, 1.47456 GHz), so every bank clock is gated.
+
+The engine runs a few microseconds per CSI occasion and idles between
+occasions, so leakage dominates its energy. Timing is closed first at SS and
+FF, and leakage is then recovered by Vt swaps on the routed database, to at
+most 32% SLVT and at least 35% RVT of the placed standard cells without
+taps, fill or decap, with no negative slack at either corner.
+
+10. Unit interfaces
+===================
+
+This section fixes the signals between groups of units, so that the units
+can be written and tested apart. Every signal is active high, on core_clk
+unless stated, and driven from a register unless stated. ``reset`` is the
+core domain's registered reset (section 2.2).
+
+10.1 Wrappers
+-------------
+
+``reset_sync`` has inputs ``clk``, ``rst_n`` (the pin) and ``test_mode``,
+and outputs ``reset_early`` and ``reset``. With ``test_mode`` high both
+outputs follow the pin through the plain flops, and the asynchronous flops
+are bypassed.
+
+``clock_gate`` has inputs ``clk``, ``enable`` and ``test_enable`` and
+output ``gated_clk``. It instantiates the kit's ICGx1_ASAP7_75t_R. The user
+ORs ``reset`` into ``enable``.
+
+The three bank wrappers have one port list, with widths by macro.
+
+============== ====== ===================================================
+Signal         Dir    Meaning
+============== ====== ===================================================
+clk            in     core_clk
+reset          in     core reset, ORed into the clock-gate enable
+scan_en        in     forces the chip enable low, test enable of the ICG
+rd_en          in     read request
+rd_addr        in     read word address
+wr_en          in     write request; never high with rd_en (assertion)
+wr_addr        in     write word address
+wr_data        in     write word
+rd_data        out    read word, from edge E + 2 for a request before edge E
+============== ====== ===================================================
+
+10.2 Control and ingest to the engine
+-------------------------------------
+
+============================ ====== ===========================================================
+Signal                       From   Meaning
+============================ ====== ===========================================================
+start_take                   bridge one-cycle pulse at the core edge that takes START
+start_config[7:0]            bridge CONFIG shadow: {SBAMP, PSK, RANK, BEAMS[1:0], CARRIER[2:0]}, read with start_take
+cov_found, cov_buffer        ingest lock result, valid from the cycle after start_take until report_end
+eig_found, eig_slot          ingest lock result, valid from the cycle after start_take until report_end
+report_end                   seq    one-cycle pulse with the last word; releases the locks
+core_busy                    seq    from the edge after start_take to report_end
+event_done                   seq    one-cycle pulse with the last word
+event_no_cov, event_no_eig   seq    one-cycle pulse when a report starts without the buffer
+event_stream_error           ingest one-cycle pulse for each dropped set
+gate_lanes_en                seq    clock-gate enable of the lanes (top ORs reset into it)
+gate_collect_en              seq    clock-gate enable of u_collect
+gate_quant_en                seq    clock-gate enable of u_quant
+============================ ====== ===========================================================
+
+``u_seq`` drives the read ports of the banks from registers:
+``cov_rd_en[7:0]``, ``cov_rd_addr[7:0]``, ``eig_rd_en[3:0]`` and
+``eig_rd_addr[7:0]``. ``u_ingest`` drives the write ports:
+``cov_wr_en[7:0]``, ``cov_wr_addr[7:0]``, ``cov_wr_data[63:0]``,
+``eig_wr_en[3:0]``, ``eig_wr_addr[7:0]`` and ``eig_wr_data[127:0]``. It
+reads ``cov_rd_en`` in the same cycle and never writes a bank whose read
+enable is high. ``u_bcast`` takes ``cov_rd_data`` of all eight banks and
+``eig_rd_data`` of all four.
+
+``u_bridge`` stretches each event to two core_clk cycles and hands the AXI
+domain the live values ``core_busy``, ``core_reset`` and the buffer table
+(``cov_valid[15:0]``, ``cov_latest[7:0]``, ``eig_valid[1:0]``,
+``eig_tag0[2:0]``, ``eig_tag1[2:0]``, ``eig_newer``), which ``u_ingest``
+drives.
+
+10.3 Engine to quantizer and packer
+-----------------------------------
+
+============================ ========= ==========================================================
+Signal                       From      Meaning
+============================ ========= ==========================================================
+cfg_carrier[2:0]             seq       committed configuration, stable from start_take + 1
+cfg_beams[2:0]               seq       L (2, 3 or 4)
+cfg_rank2, cfg_psk8          seq       committed configuration
+cfg_sbamp                    seq       committed configuration
+report_valid                 seq       cov_found and eig_found of this report
+report_no_cov, report_no_eig seq       the missing kinds of this report
+sel_q1[1:0], sel_q2[1:0]     select    winning group, stable from the start of projection
+sel_beams[15:0]              select    n_b at bits [4b+3:4b], ascending; zero for b >= L
+wb_power[591:0]              collect   P(r, i) at bits [37 (8r + i) +: 37], stable from quant_start
+quant_start                  seq       one-cycle pulse; the store and wb_power are final
+coef_rd_en, coef_rd_addr     quant     read port of u_coef
+coef_rd_data[255:0]          u_coef    read data
+coef_wr_en, coef_wr_addr     collect   write port of u_coef
+coef_wr_data[255:0]          collect   write data
+wide_valid                   quant     one-cycle pulse: i13 and k1 are final and held
+i13[5:0]                     quant     i1,3 of layer r at bits [3r+2:3r]
+k1[47:0]                     quant     k1 of layer r, coefficient i at bits [24r + 3i +: 3]
+sub_valid                    quant     one-cycle pulse with one subband field
+sub_word[5:0]                quant     2s + r of the field
+sub_field[23:0]              quant     the 24-bit field of subband s, layer r
+quant_done                   quant     one-cycle pulse after the last field
+frame_start                  seq       one-cycle pulse; word w is sent in the (w + 1)-th cycle after it
+============================ ========= ==========================================================
+
+``u_quant`` must raise ``quant_done`` at most 100 cycles after
+``quant_start``, and ``u_seq`` places ``quant_start`` and ``frame_start``
+so that this fits. ``u_quant`` outputs zero fields for layer 1 at rank 1 and
+for coefficient indices of 2L or more. ``u_pack`` forms the header and i1,2
+from the configuration and ``sel_*``, and zeroes every field but the flags,
+carrier and configuration when ``report_valid`` is 0.
