@@ -661,6 +661,13 @@ gate_collect_en              seq    clock-gate enable of u_collect
 gate_quant_en                seq    clock-gate enable of u_quant
 ============================ ====== ===========================================================
 
+Let t0 be the axi_clk edge that takes the START write (section 5.2). The
+control path is fixed: ``u_csr`` raises the START pulse at t0, and
+``start_take`` is high in the core cycle that follows core edge t0 + 1. With
+N = 44,544/LANES + 216, ``frame_start`` is high exactly N - 18 cycles after
+the cycle of ``start_take``, so that word 15 is on the east port in the
+cycle before edge t0 + N.
+
 ``u_seq`` drives the read ports of the banks from registers:
 ``cov_rd_en[7:0]``, ``cov_rd_addr[7:0]``, ``eig_rd_en[3:0]`` and
 ``eig_rd_addr[7:0]``. ``u_ingest`` drives the write ports:
