@@ -301,14 +301,14 @@ layer r in the 24 bits from 112 + 48s + 24r. Slot j (0 to 6) of a layer
 holds the coefficient at priority position j + 1 (specification, section
 4.9). The layout depends on SBAMP.
 
-============ ================== ======================================
-Bits         SBAMP = 1          SBAMP = 0
-============ ================== ======================================
+============ ======================== ======================================
+Bits         SBAMP = 1                SBAMP = 0
+============ ======================== ======================================
 4j+3 : 4j    slot j < 5: {k2, c}
-3j+2 : 3j                       slot j: c
+3j+2 : 3j                             slot j: c
 21:20        slot 5: c[1:0]
 23:22        slot 6: c[1:0]
-============ ================== ======================================
+============ ======================== ======================================
 
 Here c is the 3-bit phase field. A QPSK phase occupies its lower two bits
 and the upper bit is zero. A slot is zero when its coefficient has k1 = 0,

@@ -241,7 +241,7 @@ Element e (0 to 15) of one polarization has e = 4 n1 + n2 with n1, n2 in
 Beam (m1, m2), m1 and m2 in 0 to 15, has the phase index phi_e = (m1 n1 +
 m2 n2) mod 16 at element e, so its steering vector is b_e = w_(phi_e).
 Group g (0 to 15) has q1 = g div 4 and q2 = g mod 4. Beam u (0 to 15)
-inside the group has u1 = u mod 4 and u2 = u div 4, and
+inside the group has u1 = u mod 4 and u2 = u div 4, and ::
 
     m1 = 4 u1 + q1,   m2 = 4 u2 + q2.
 
@@ -254,11 +254,11 @@ codebook, so ascending u is the codebook's order of beams.
 Covariance entry R(e, f) is given for e <= f. Entry t (0 to 135) of a set is
 R(e, f) in row-major order of the upper triangle: t = 0 is R(0, 0), t = 15 is
 R(0, 15), t = 16 is R(1, 1), and t = 135 is R(15, 15). For each entry the
-lane of beam (m1, m2) uses
+lane of beam (m1, m2) uses ::
 
     k = (phi_f - phi_e) mod 16 = (m1 (n1_f - n1_e) + m2 (n2_f - n2_e)) mod 16
 
-and weight a = 1 when e = f, a = 2 when e < f, and adds
+and weight a = 1 when e = f, a = 2 when e < f, and adds ::
 
     acc = acc + a (C_k x_re - S_k x_im)
 
@@ -278,7 +278,7 @@ i1,1 = (q1, q2).
 
 The chosen beams are sorted by ascending u into n_0 < n_1 < ... < n_(L-1).
 Beam index b (0 to L-1) of a coefficient refers to n_b. The combinatorial
-index is
+index is ::
 
     i1,2 = sum over b = 0 .. L-1 of C(15 - n_b, L - b)
 
@@ -290,13 +290,13 @@ where C(x, y) is the binomial coefficient, and 0 when x < y.
 For layer r (0, 1), beam b, polarization pol (0, 1) and subband s (0 to 18),
 with v the eigenvector entry of port 16 pol + e, the lane of the real part
 uses k = (-phi_e) mod 16 and the lane of the imaginary part uses
-k = (-phi_e - 4) mod 16, both with weight 1:
+k = (-phi_e - 4) mod 16, both with weight 1::
 
     acc_re = sum over e of (C_k v_re - S_k v_im),   k = (-phi_e) mod 16
     acc_im = sum over e of (C_k v_re - S_k v_im),   k = (-phi_e - 4) mod 16
 
 This is 1024 times the projection b^H v of the polarization's 16 entries.
-Each sum is rounded to 16 bits by
+Each sum is rounded to 16 bits by ::
 
     y = (acc + 8192) >> 14     (arithmetic shift, so floor)
     stored = 32767 if y > 32767, -32768 if y < -32768, else y
@@ -308,7 +308,7 @@ i = b + L pol (0 to 2L - 1) is c(r, s, i) = (stored_re, stored_im).
 4.7 Wideband power and strongest coefficient
 --------------------------------------------
 
-The wideband power of coefficient i of layer r is
+The wideband power of coefficient i of layer r is ::
 
     P(r, i) = sum over s of (c_re^2 + c_im^2)
 
@@ -320,7 +320,7 @@ lower i. The report gives it as i1,3 of the layer.
 ----------------------
 
 With P* = P(r, i*), the wideband amplitude index k1 (0 to 7) of coefficient
-i is the number of n in 0 to 6 for which
+i is the number of n in 0 to 6 for which ::
 
     32768 * 2^n * P(r, i) >= 23170 * P*
 
@@ -349,21 +349,21 @@ The strongest coefficient and every coefficient with k1 = 0 report nothing.
 ----------------------
 
 For subband s, with c = c(r, s, i) and c* = c(r, s, i*), the subband
-amplitude index k2 is 1 (amplitude 1) when
+amplitude index k2 is 1 (amplitude 1) when ::
 
     32768 * |c|^2 * 2^(7 - k1) >= 23170 * |c*|^2
 
-and 0 (amplitude sqrt(0.5)) otherwise, with |c|^2 = c_re^2 + c_im^2.
+and 0 (amplitude sqrt(0.5)) otherwise, with ``|c|^2 = c_re^2 + c_im^2``.
 
 4.11 Phase
 ----------
 
 The phase is taken relative to the strongest coefficient of the same layer
-and subband:
+and subband::
 
     x = c_re c*_re + c_im c*_im,   y = c_im c*_re - c_re c*_im
 
-both 33-bit signed, with ax = |x| and ay = |y|. For 8PSK (c in 0 to 7):
+both 33-bit signed, with ``ax = |x|`` and ``ay = |y|``. For 8PSK (c in 0 to 7):
 
 * if 32768 ay <= 13573 ax, then c = 0 when x >= 0, else c = 4;
 * else if 32768 ax <= 13573 ay, then c = 2 when y > 0, else c = 6;
@@ -406,7 +406,7 @@ e. The passes run in the order subband s (0 to 18), polarization pol (0, 1),
 then half h (0 at 16 lanes, 0 and 1 at 8 lanes). Job j (0 to 15) is layer
 r = j div 8, beam b = (j mod 8) div 2, real part for even j and imaginary
 part for odd j. Lane l takes job j = l at 16 lanes, and j = 8 h + l at 8
-lanes. Jobs with b >= L compute values that nothing uses.
+lanes. Jobs with b >= L compute values that nothing uses. ::
 
     lane cycles = 136 x 256/LANES + 16 x 38 x 16/LANES = 44,544/LANES
 
@@ -556,7 +556,7 @@ The stack plan is therefore chosen from the frozen cell count: six stacks
 (four of an eigenvector bank over a covariance bank, two of two covariance
 banks) at that size and above, and stacks of at most 84 um below it.
 
-Data flows from west to east, and the regions follow it. The est_ input
+Data flows from west to east, and the regions follow it. The ``est_*`` input
 registers sit in a strip along the west edge. The twelve input banks fill
 the western half in face-to-face pairs of stacks, one in orientation MY with
 its pins facing east and one in R0 with its pins facing west. Each pair's
@@ -565,7 +565,7 @@ multiplexer. The broadcast root sits at mid-height east of the banks, and
 the lanes form an array east of it, with the result chain running through
 them to ``u_select`` and ``u_collect``. The coefficient store is placed east
 of the lanes with its pins facing them, beside ``u_quant`` and ``u_pack``,
-and the rpt_ registers sit along the east edge. The register bank sits under
+and the ``rpt_*`` registers sit along the east edge. The register bank sits under
 the north edge. Macros keep orientations R0 or MY, because their pins lie on
 M4 along one vertical edge.
 
