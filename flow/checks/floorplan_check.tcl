@@ -1,0 +1,355 @@
+# ============================================================================
+# floorplan_check.tcl
+# Placed layout against the floorplan and scan targets
+# ============================================================================
+
+source [file join [file dirname [info script]] .. settings.tcl]
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set failures 0
+
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set width  [um [$die dx]]
+set height [um [$die dy]]
+if {abs($width / $height - $aspect_ratio) > 0.001} {
+    fail [format "outline %.3f x %.3f um is not %.1f:1" $width $height $aspect_ratio]
+}
+
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization_now [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+if {$utilization_now < $utilization - 0.01 || $utilization_now > $placed_util_max} {
+    fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization_now}] \
+        [expr {100 * $utilization}] [expr {100 * $placed_util_max}]]
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+set expected [dict create $cov_master 8 $eig_master 4 $coef_master 1]
+dict for {master count} $expected {
+    set found [llength [lsearch -all [lmap inst $macros {[$inst getMaster] getName}] $master]]
+    if {$found != $count} {
+        fail "$found instances of $master, expected $count"
+    }
+}
+
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY}} {
+        fail "$name in [$inst getOrient], only R0 and MY keep the pins on a vertical edge"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name outside the core"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$near xMax] && [$box xMax] > [$near xMin] &&
+            [$box yMin] < [$near yMax] && [$box yMax] > [$near yMin]} {
+            fail "$name overlaps [$other getName]"
+        }
+    }
+}
+
+# Every bank in MY faces a bank in R0 across one channel, and the
+# coefficient store faces west.
+set channel [expr {round($pair_channel * $dbu)}]
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq $coef_master && [$inst getOrient] ne "R0"} {
+        fail "[$inst getName] does not face west"
+    }
+    if {$master eq $coef_master || [$inst getOrient] ne "MY"} {
+        continue
+    }
+    set faced 0
+    foreach other $macros {
+        set facing [$other getBBox]
+        if {[$other getOrient] eq "R0" && [[$other getMaster] getName] ne $coef_master &&
+            abs([$facing xMin] - [$box xMax] - $channel) <= $dbu &&
+            [$facing yMin] < [$box yMax] && [$facing yMax] > [$box yMin]} {
+            set faced 1
+        }
+    }
+    if {!$faced} {
+        fail "[$inst getName] has no bank facing it across a channel"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set keepouts [lmap inst $macros {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] [$inst getName]
+}]
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1 name
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            fail "row [$row getName] inside the keep-out of $name"
+        }
+    }
+}
+
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1 name
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            incr intruders
+        }
+    }
+}
+if {$intruders} {
+    fail "$intruders cells inside macro keep-outs"
+}
+
+# ----------------------------------------------------------------------------
+# Pins and layers
+# ----------------------------------------------------------------------------
+
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set window [expr {round($clock_window * $dbu / 2)}]
+set top_layer [lindex [split $signal_layers -] 1]
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    switch -glob -- $name {
+        est_*                   {set edge west}
+        rpt_*                   {set edge east}
+        s_axi_* - irq           {set edge north}
+        scan_* - test_mode      {set edge south}
+        default                 {set edge middle}
+    }
+    set on [expr {
+        $edge eq "west"  ? [$box xMin] == [$die xMin] :
+        $edge eq "east"  ? [$box xMax] == [$die xMax] :
+        $edge eq "south" ? [$box yMin] == [$die yMin] :
+        $edge eq "north" ? [$box yMax] == [$die yMax] :
+        [$box yMax] == [$die yMax] && abs(([$box xMin] + [$box xMax]) / 2 - $middle) <= $window}]
+    if {!$on} {
+        fail "pin $name is not on the $edge edge"
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                fail "pin $name above $top_layer"
+            }
+        }
+    }
+}
+
+foreach layers [list $signal_layers $clock_layers] {
+    set level [[[ord::get_db_tech] findLayer [lindex [split $layers -] 1]] getRoutingLevel]
+    if {$level > [[[ord::get_db_tech] findLayer M7] getRoutingLevel]} {
+        fail "routing layers $layers reach above M7"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Buffers, inverters and delay cells on a scan or clock path are passed
+# through, and clock gates from their gated clock back to their clock.
+proc through {master} {
+    return [regexp {^(BUF|INV|HB|CKINV)} $master]
+}
+
+proc sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[through [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[sinks [$out getNet]]
+                }
+            }
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [through [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+        if {![through $master] && ![string match ICG* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
+set sync_scopes {}
+foreach inst [$block getInsts] {
+    if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+        lappend sync_scopes [regsub {[./][^./]*$} [$inst getName] {}]
+    }
+}
+
+set chained {}
+for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
+    set clock [lindex $scan_chains $chain]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} {
+        fail "no port scan_in\[$chain\]"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    while {1} {
+        set next ""
+        foreach iterm [sinks $net] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq "" || [dict exists $chained [$next getName]]} {
+            break
+        }
+        dict set chained [$next getName] $chain
+        incr length
+        set last $next
+        if {[clock_of $next] ne $clock} {
+            fail "chain $chain: [$next getName] is on [clock_of $next], not $clock"
+        }
+        foreach scope $sync_scopes {
+            if {[string first $scope [$next getName]] == 0} {
+                fail "chain $chain holds synchronizer flop [$next getName]"
+            }
+        }
+        set net [[$next findITerm QN] getNet]
+    }
+    if {!$length} {
+        fail "chain $chain is not stitched"
+    } elseif {![reaches_port $net "scan_out\[$chain\]"]} {
+        fail "chain $chain ends at [$last getName], not at scan_out\[$chain\]"
+    }
+    puts [format "chain %d: %5d flops on %s" $chain $length $clock]
+}
+
+set unchained 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && ![dict exists $chained [$inst getName]]} {
+        incr unchained
+    }
+    if {[regexp {^DFF} $master] && ![string match DFFASRHQN* $master]} {
+        set inside 0
+        foreach scope $sync_scopes {
+            if {[string first $scope [$inst getName]] == 0} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            fail "[$inst getName] is not a scan flop"
+        }
+    }
+}
+if {$unchained} {
+    fail "$unchained scan flops on no chain"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+puts [format "utilization %.1f%%, outline %.2f x %.2f um, %d macros, %d chains" \
+    [expr {100 * $utilization_now}] $width $height [llength $macros] [llength $scan_chains]]
+if {$failures} {
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+puts "floorplan check: pass"
+exit 0

@@ -1,0 +1,81 @@
+# ============================================================================
+# place.tcl
+# Timing-driven placement of csi_engine
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage scan
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -buffer_cell $buffer_cell
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+run_hook place
+save_stage place
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [open $build/reports/place_timing.txt w]
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+puts $report [format "utilization %.1f%%" \
+    [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
+
+# Setup slack by capture clock, from every register and macro input and
+# every output port that the clock's delays name
+foreach clock {core_clk axi_clk} {
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach pin [all_registers -clock $clock -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack > 1e29} {
+            continue
+        }
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    puts $report [format "%-9s wns %8.1f ps  tns %10.1f ps  failing endpoints %d" \
+        $clock [expr {min($worst, 0.0)}] $total $failing]
+}
+
+puts $report ""
+puts $report "design wns [sta::worst_slack_cmd max] tns [sta::total_negative_slack_cmd max]"
+close $report
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/place_paths.txt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 \
+    > $build/reports/place_ends.txt

@@ -1,0 +1,90 @@
+# ============================================================================
+# settings.tcl
+# Layout settings of csi_engine by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set design_top    csi_engine
+set site          asap7sc7p5t
+set row_height    0.270
+set tap_master    TAPCELL_ASAP7_75t_R
+set buffer_cell   BUFx4_ASAP7_75t_R
+
+set cov_master    fakeram_256x64
+set eig_master    fakeram_256x128
+set coef_master   fakeram7_64x256
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts standard cells, taps and macros over the core.
+set utilization       0.62
+set aspect_ratio      2.0
+set core_margin       1.08
+
+# Macro keep-out and the stack plan. Stacks of an eigenvector bank over a
+# covariance bank need this core height, else all stacks stay at 84 um.
+set macro_halo        1.5
+set tall_stack_height 130.0
+set pair_channel      12.0
+set pair_gap          3.0
+set west_strip        6.0
+set east_strip        14.0
+set macro_grid_x      0.432
+set macro_grid_y      0.048
+
+# Pins by edge. Clocks and resets share a window in the middle of the north
+# edge, and the AXI port sits east of it.
+set pin_layer_side    M4
+set pin_layer_top     M5
+set clock_window      12.0
+set axi_window_start  8.0
+
+set tap_distance      25.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set supply_voltage    0.7
+
+# Rails and straps: {width pitch offset}
+set rail_width        0.018
+set m5_strap          {0.12  5.4  0.30}
+set m6_strap          {0.288 5.4  0.513}
+set m7_strap          {0.544 10.8 2.0}
+set m8_strap          {1.6   10.8 3.0}
+set m9_strap          {1.6   10.8 3.0}
+set bank_m5_strap     {0.12  2.7  0.30}
+
+# The kit gives M8 and M9 no resistance. These are its extraction rules'.
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# Modelled bump pads: square pads on a pitch for each rail, VSS offset by
+# half a pitch, fed at points along the M9 straps under each pad.
+set bump_size         16.0
+set bump_pitch        40.0
+set bump_point_step   4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 6 shift on core_clk and chain 7 on axi_clk.
+set scan_chains       {core_clk core_clk core_clk core_clk core_clk core_clk core_clk axi_clk}
+set scan_enable       scan_en
+set scan_band         10.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set place_density     0.70
+set placed_util_max   0.75
