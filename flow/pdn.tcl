@@ -94,7 +94,8 @@ set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
 set sources [open $build/reports/power_sources.toml w]
-foreach net {VDD VSS} start [list [expr {$bump_pitch / 2}] $bump_pitch] {
+foreach net {VDD VSS} start [list [expr {$bump_pitch / 2}] $bump_pitch] volts [list $supply_voltage 0] {
+    set vsrc [open $build/reports/$net.vsrc w]
     set straps [strap_centres $net M9]
     set points {}
     set pads 0
@@ -109,10 +110,12 @@ foreach net {VDD VSS} start [list [expr {$bump_pitch / 2}] $bump_pitch] {
                     {$along < $y + $bump_size / 2} \
                     {set along [expr {$along + $bump_point_step}]} {
                     lappend points [format {["M9", %.3f, %.3f]} $strap $along]
+                    puts $vsrc [format "%.3f, %.3f, %.1f, %.2f" $strap $along $bump_point_step $volts]
                 }
             }
         }
     }
+    close $vsrc
     puts "pdn: $pads $net pads, [llength $points] feed points"
     puts $sources "sources.$net = \[\n    [join $points ",\n    "],\n\]"
 }

@@ -72,8 +72,28 @@ foreach clock {core_clk axi_clk} {
 }
 
 puts $report ""
-puts $report "design wns [sta::worst_slack_cmd max] tns [sta::total_negative_slack_cmd max]"
+puts $report [format "design    wns %8.1f ps  tns %10.1f ps" \
+    [expr {min(0.0, [sta::worst_slack_cmd max] * 1e12)}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 close $report
+
+# ----------------------------------------------------------------------------
+# Static drop estimate
+# ----------------------------------------------------------------------------
+
+# The banks draw the specification's power, and the cells what the timer
+# gives at SS with its default activity. Sign-off computes the drop afresh.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $bank_power $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $bank_power $master]
+    }
+}
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -vsrc $build/reports/$net.vsrc \
+        -voltage_file $build/reports/$net.voltage.csv
+}
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $build/reports/place_paths.txt

@@ -52,6 +52,10 @@ set tap_distance      25.0
 
 set supply_voltage    0.7
 
+# Bank power in W at full rate. The specification gives none for the
+# coefficient store, so it is taken as a 256x128 bank.
+set bank_power        {fakeram_256x64 3e-3 fakeram_256x128 5e-3 fakeram7_64x256 5e-3}
+
 # Rails and straps: {width pitch offset}
 set rail_width        0.018
 set m5_strap          {0.12  5.4  0.30}
