@@ -38,9 +38,6 @@ module axi_slave (
     input  logic        read_error
 );
 
-    localparam logic [1:0] OKAY   = 2'b00;
-    localparam logic [1:0] SLVERR = 2'b10;
-
     logic        address_ready;
     logic        data_ready;
     logic        read_ready;
@@ -56,6 +53,8 @@ module axi_slave (
     logic        data_held_next;
     logic        bvalid_next;
     logic        rvalid_next;
+    logic        write_failed;
+    logic        read_failed;
 
     // Readies
     // Each ready is a register that the early reset masks, so no handshake
@@ -78,6 +77,10 @@ module axi_slave (
     assign data_held_next = (data_take | data_held) & ~write_en;
     assign bvalid_next = write_en | (s_axi_bvalid & ~s_axi_bready);
 
+    // Responses are OKAY (2'b00) or SLVERR (2'b10)
+    assign s_axi_bresp = {write_failed, 1'b0};
+    assign s_axi_rresp = {read_failed, 1'b0};
+
     // Read request
     assign read_addr = s_axi_araddr;
     assign rvalid_next = read_take | (s_axi_rvalid & ~s_axi_rready);
@@ -90,7 +93,7 @@ module axi_slave (
             address_ready <= 1'b0;
             data_ready <= 1'b0;
             s_axi_bvalid <= 1'b0;
-            s_axi_bresp <= OKAY;
+            write_failed <= 1'b0;
         end else begin
             address_held <= address_held_next;
             data_held <= data_held_next;
@@ -98,7 +101,7 @@ module axi_slave (
             data_ready <= ~data_held_next & ~bvalid_next;
             s_axi_bvalid <= bvalid_next;
             if (write_en) begin
-                s_axi_bresp <= write_error ? SLVERR : OKAY;
+                write_failed <= write_error;
             end
         end
     end
@@ -125,13 +128,13 @@ module axi_slave (
             read_ready <= 1'b0;
             s_axi_rvalid <= 1'b0;
             s_axi_rdata <= '0;
-            s_axi_rresp <= OKAY;
+            read_failed <= 1'b0;
         end else begin
             read_ready <= ~rvalid_next;
             s_axi_rvalid <= rvalid_next;
             if (read_take) begin
                 s_axi_rdata <= read_data;
-                s_axi_rresp <= read_error ? SLVERR : OKAY;
+                read_failed <= read_error;
             end
         end
     end

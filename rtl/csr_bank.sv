@@ -119,6 +119,10 @@ module csr_bank #(
     assign irq_enable_next = (write_irq_enable && write_strb[1]) ? write_data[13:8] : irq_enable;
 
     // Start, pending and flags
+    // irq follows the registered flags and enables one edge later, which
+    // keeps the decode of a write out of its path. A read of STATUS is
+    // taken one edge after the flag changes at the earliest, so the two
+    // views agree on the bus.
     always_ff @(posedge clk) begin
         if (reset) begin
             start_pulse <= 1'b0;
@@ -131,7 +135,7 @@ module csr_bank #(
             pending <= start_accept | (pending & ~event_done & ~core_reset);
             flags <= flags_next;
             irq_enable <= irq_enable_next;
-            irq <= |(flags_next & irq_enable_next) & ~reset_early;
+            irq <= |(flags & irq_enable) & ~reset_early;
         end
     end
 

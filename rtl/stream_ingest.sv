@@ -67,6 +67,9 @@ module stream_ingest (
     assign est_ready = ready & ~reset_early;
     assign beat_take = est_valid & est_ready;
 
+    // The beat registers load in every cycle, because an enable from
+    // est_valid would fan out to 133 flops within the port budget. Only
+    // beat_valid qualifies them.
     always_ff @(posedge clk) begin
         if (reset) begin
             beat_valid <= 1'b0;
@@ -75,18 +78,14 @@ module stream_ingest (
             beat_last <= 1'b0;
         end else begin
             beat_valid <= beat_take;
-            if (beat_take) begin
-                beat_carrier <= est_carrier;
-                beat_kind <= est_kind;
-                beat_last <= est_last;
-            end
+            beat_carrier <= est_carrier;
+            beat_kind <= est_kind;
+            beat_last <= est_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (beat_take) begin
-            beat_data <= est_data;
-        end
+        beat_data <= est_data;
     end
 
     // =========================================================================
@@ -109,9 +108,6 @@ module stream_ingest (
     logic [1:0]   start_slot_match;
     logic         start_eig_found;
     logic         start_eig_slot;
-    logic         cov_locked_now;
-    logic [2:0]   cov_lock_carrier_now;
-    logic         cov_lock_buffer_now;
     logic         eig_locked_now;
     logic         eig_lock_slot_now;
 
@@ -125,9 +121,6 @@ module stream_ingest (
 
     // START acts before a first beat at the same edge, so the beat chooses
     // its buffer with the new lock in force.
-    assign cov_locked_now = start_take ? start_cov_found : cov_locked;
-    assign cov_lock_carrier_now = start_take ? start_carrier : cov_lock_carrier;
-    assign cov_lock_buffer_now = start_take ? start_cov_buffer : cov_lock_buffer;
     assign eig_locked_now = start_take ? start_eig_found : eig_locked;
     assign eig_lock_slot_now = start_take ? start_eig_slot : eig_lock_slot;
 
@@ -161,6 +154,7 @@ module stream_ingest (
 
     logic                 in_set;
     logic                 discarding;
+    logic                 at_last_beat;
     logic                 set_kind;
     logic [2:0]           set_carrier;
     logic                 set_buffer;
@@ -168,7 +162,9 @@ module stream_ingest (
 
     logic                 first_beat;
     logic                 beat_matches;
-    logic                 at_last_beat;
+    logic                 kind_after;
+    logic [2:0]           carrier_after;
+    logic                 next_at_last;
     logic                 beat_write;
     logic                 beat_drop;
     logic                 set_complete;
@@ -177,16 +173,18 @@ module stream_ingest (
     logic [BEAT_BITS-1:0] beat_index;
 
     assign first_beat = beat_valid & ~in_set & ~discarding;
-    assign beat_matches = (beat_kind == set_kind) && (beat_carrier == set_carrier);
-    assign at_last_beat = set_kind ? (set_count == BEAT_BITS'(EIG_LAST_BEAT))
-                                   : (set_count == BEAT_BITS'(COV_LAST_BEAT));
 
     // Buffer choice at the first beat
+    // No lock is held at an edge with start_take, because a report's locks
+    // end with its last word and the next START waits for BUSY to fall. A
+    // covariance lock made at this edge is on buffer latest[c], so the beat
+    // chooses 1 - latest[c] with or without it, and only the eigenvector
+    // choice needs the new lock.
     always_comb begin
         if (beat_kind) begin
             chosen_buffer = eig_locked_now ? ~eig_lock_slot_now : ~newer;
-        end else if (cov_locked_now && (cov_lock_carrier_now == beat_carrier)) begin
-            chosen_buffer = ~cov_lock_buffer_now;
+        end else if (cov_locked && (cov_lock_carrier == beat_carrier)) begin
+            chosen_buffer = ~cov_lock_buffer;
         end else begin
             chosen_buffer = ~latest[beat_carrier];
         end
@@ -201,8 +199,27 @@ module stream_ingest (
     assign beat_drop = (first_beat & beat_last)
                      | (beat_valid & in_set & ~(beat_matches & (at_last_beat == beat_last)));
 
+    // The last-beat flag is registered with the count that it belongs to,
+    // which keeps the count comparison out of the write decision.
+    assign next_at_last = set_kind ? (set_count == BEAT_BITS'(EIG_LAST_BEAT - 1))
+                                   : (set_count == BEAT_BITS'(COV_LAST_BEAT - 1));
+
     assign beat_buffer = in_set ? set_buffer : chosen_buffer;
     assign beat_index = in_set ? set_count : '0;
+
+    // A beat is compared with its set as it enters, against the set state
+    // that the beat before it leaves, so that the comparison is a register
+    // by the time the beat is checked.
+    assign kind_after = first_beat ? beat_kind : set_kind;
+    assign carrier_after = first_beat ? beat_carrier : set_carrier;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beat_matches <= 1'b0;
+        end else begin
+            beat_matches <= (est_kind == kind_after) && (est_carrier == carrier_after);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -212,6 +229,7 @@ module stream_ingest (
             set_carrier <= '0;
             set_buffer <= 1'b0;
             set_count <= '0;
+            at_last_beat <= 1'b0;
             event_stream_error <= 1'b0;
         end else begin
             event_stream_error <= beat_drop;
@@ -224,8 +242,10 @@ module stream_ingest (
                     set_carrier <= beat_carrier;
                     set_buffer <= chosen_buffer;
                     set_count <= BEAT_BITS'(1);
+                    at_last_beat <= 1'b0;
                 end else if (beat_write && !beat_last) begin
                     set_count <= set_count + 1'b1;
+                    at_last_beat <= next_at_last;
                 end else begin
                     in_set <= 1'b0;
                     discarding <= beat_drop & ~beat_last;
@@ -291,29 +311,37 @@ module stream_ingest (
         end
     end
 
+    // Address and data load in every cycle and only the enable is
+    // qualified, which keeps the set checks off a 136-flop enable.
     always_ff @(posedge clk) begin
-        if (beat_write && beat_kind) begin
-            eig_wr_addr <= {beat_index[8:4], beat_index[2:0]};
-            eig_wr_data <= beat_data;
-        end
+        eig_wr_addr <= {beat_index[8:4], beat_index[2:0]};
+        eig_wr_data <= beat_data;
     end
 
     // =========================================================================
     // Covariance write queue
     // =========================================================================
 
-    // Two beats of two words each. A word leaves in any cycle in which its
-    // bank is not read, so the queue drains at the bank's free rate.
+    // Two slots of one beat each, used in turn. A word leaves in any cycle
+    // in which its bank is not read, so the queue drains at the bank's free
+    // rate. The head slot's valid flag and bank are kept in registers of
+    // their own, so that the pop does not wait for the slot multiplexer.
     logic         queue_valid [2];
     logic [2:0]   queue_bank [2];
     logic [6:0]   queue_base [2];
     logic [127:0] queue_data [2];
     logic         head;
     logic         half;
+    logic         head_valid;
+    logic [2:0]   head_bank;
+    logic         word_slot;
+    logic         word_half;
 
     logic         queue_push;
     logic         queue_pop;
+    logic [1:0]   slot_load;
     logic         push_slot;
+    logic         push_slot_next;
     logic         head_done;
     logic         queue_valid_next [2];
     logic         head_next;
@@ -321,9 +349,10 @@ module stream_ingest (
     logic [2:0]   words_next;
 
     assign queue_push = beat_write & ~beat_kind;
-    assign queue_pop = queue_valid[head] & ~cov_rd_en[queue_bank[head]];
+    assign queue_pop = head_valid & ~cov_rd_en[head_bank];
     assign head_done = queue_pop & half;
     assign push_slot = head ^ queue_valid[head];
+
 
     always_comb begin
         queue_valid_next[0] = queue_valid[0];
@@ -336,8 +365,22 @@ module stream_ingest (
         end
     end
 
-    assign head_next = head_done ? ~head : head;
-    assign half_next = queue_pop ? ~half : half;
+    assign head_next = head ^ head_done;
+    assign half_next = half ^ queue_pop;
+    assign push_slot_next = head_next ^ queue_valid_next[head_next];
+
+    // A covariance beat is copied into the free slot before the set checks
+    // decide whether it is written, and only the valid flags follow the
+    // decision. The slot's load enable is a register set as the beat enters,
+    // because it fans out to 135 flops.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot_load <= '0;
+        end else begin
+            slot_load[0] <= beat_take & ~est_kind & ~push_slot_next & ~queue_valid_next[0];
+            slot_load[1] <= beat_take & ~est_kind & push_slot_next & ~queue_valid_next[1];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -347,21 +390,33 @@ module stream_ingest (
             queue_bank[1] <= '0;
             head <= 1'b0;
             half <= 1'b0;
+            head_valid <= 1'b0;
+            head_bank <= '0;
+            word_slot <= 1'b0;
+            word_half <= 1'b0;
         end else begin
+            word_slot <= head_next;
+            word_half <= half_next;
             queue_valid[0] <= queue_valid_next[0];
             queue_valid[1] <= queue_valid_next[1];
             head <= head_next;
             half <= half_next;
-            if (queue_push) begin
-                queue_bank[push_slot] <= beat_carrier;
+            head_valid <= queue_valid_next[head_next];
+            head_bank <= queue_valid[head_next] ? queue_bank[head_next] : beat_carrier;
+            for (int i = 0; i < 2; i++) begin
+                if (slot_load[i]) begin
+                    queue_bank[i] <= beat_carrier;
+                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (queue_push) begin
-            queue_base[push_slot] <= {beat_buffer, beat_index[5:0]};
-            queue_data[push_slot] <= beat_data;
+        for (int i = 0; i < 2; i++) begin
+            if (slot_load[i]) begin
+                queue_base[i] <= {beat_buffer, beat_index[5:0]};
+                queue_data[i] <= beat_data;
+            end
         end
     end
 
@@ -369,12 +424,14 @@ module stream_ingest (
     // 2t + 1 of the buffer.
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            cov_wr_en[c] = queue_valid[head] && (queue_bank[head] == 3'(c)) && !cov_rd_en[c];
+            cov_wr_en[c] = head_valid && (head_bank == 3'(c)) && !cov_rd_en[c];
         end
     end
 
-    assign cov_wr_addr = {queue_base[head], half};
-    assign cov_wr_data = half ? queue_data[head][127:64] : queue_data[head][63:0];
+    // Copies of head and half select the output word, so that the control
+    // logic sees a light load on the originals.
+    assign cov_wr_addr = {queue_base[word_slot], word_half};
+    assign cov_wr_data = word_half ? queue_data[word_slot][127:64] : queue_data[word_slot][63:0];
 
     // =========================================================================
     // Ready
@@ -399,7 +456,10 @@ module stream_ingest (
     end
 
     queue_capacity: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-        !(queue_push && queue_valid[push_slot]));
+        queue_push |-> !queue_valid[push_slot] && slot_load[push_slot]);
+
+    start_without_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+        start_take |-> !cov_locked && !eig_locked);
 
     no_write_on_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         (cov_wr_en & cov_rd_en) == 8'd0);
