@@ -51,7 +51,7 @@ module beam_lane #(
     logic [3:0] beam_m1;
     logic [3:0] beam_m2;
     logic [3:0] phase_offset;
-    logic [3:0] phase;
+    logic [3:0] phase_next;
 
     // At 8 lanes the second half of a group takes beams u = 8 to 15
     always_comb begin
@@ -67,18 +67,19 @@ module beam_lane #(
         end
         beam_m1 = {beam_u1, bcast_q1};
         beam_m2 = {beam_u2, bcast_q2};
+        // Imaginary jobs use k - 4, which is k + 12 modulo 16
         phase_offset = (bcast_mode && JOB_IMAG) ? 4'd12 : 4'd0;
-        phase = beam_m1 * bcast_index1 + beam_m2 * bcast_index2 + phase_offset;
+        phase_next = beam_m1 * bcast_index1 + beam_m2 * bcast_index2 + phase_offset;
     end
 
-    logic [3:0] phase_reg;
+    logic [3:0] phase;
     logic       mode_1;
     logic       first_1;
     logic       last_1;
     logic       weight_1;
 
     always_ff @(posedge clk) begin
-        phase_reg <= phase;
+        phase <= phase_next;
     end
 
     always_ff @(posedge clk) begin
@@ -99,32 +100,30 @@ module beam_lane #(
     // Stage 2: twiddle table and entry register
     // ------------------------------------------------------------------------
 
+    // S_k equals C_(k - 4), so one table serves both
+    function automatic logic signed [11:0] cosine_of(input logic [3:0] index);
+        case (index)
+            4'd0:    return 12'sd1024;
+            4'd1:    return 12'sd946;
+            4'd2:    return 12'sd724;
+            4'd3:    return 12'sd392;
+            4'd4:    return 12'sd0;
+            4'd5:    return -12'sd392;
+            4'd6:    return -12'sd724;
+            4'd7:    return -12'sd946;
+            4'd8:    return -12'sd1024;
+            4'd9:    return -12'sd946;
+            4'd10:   return -12'sd724;
+            4'd11:   return -12'sd392;
+            4'd12:   return 12'sd0;
+            4'd13:   return 12'sd392;
+            4'd14:   return 12'sd724;
+            default: return 12'sd946;
+        endcase
+    endfunction
+
     logic signed [11:0] cosine;
     logic signed [11:0] sine;
-
-    always_comb begin
-        case (phase_reg)
-            4'd0:    begin cosine =  12'sd1024; sine =  12'sd0;    end
-            4'd1:    begin cosine =  12'sd946;  sine =  12'sd392;  end
-            4'd2:    begin cosine =  12'sd724;  sine =  12'sd724;  end
-            4'd3:    begin cosine =  12'sd392;  sine =  12'sd946;  end
-            4'd4:    begin cosine =  12'sd0;    sine =  12'sd1024; end
-            4'd5:    begin cosine = -12'sd392;  sine =  12'sd946;  end
-            4'd6:    begin cosine = -12'sd724;  sine =  12'sd724;  end
-            4'd7:    begin cosine = -12'sd946;  sine =  12'sd392;  end
-            4'd8:    begin cosine = -12'sd1024; sine =  12'sd0;    end
-            4'd9:    begin cosine = -12'sd946;  sine = -12'sd392;  end
-            4'd10:   begin cosine = -12'sd724;  sine = -12'sd724;  end
-            4'd11:   begin cosine = -12'sd392;  sine = -12'sd946;  end
-            4'd12:   begin cosine =  12'sd0;    sine = -12'sd1024; end
-            4'd13:   begin cosine =  12'sd392;  sine = -12'sd946;  end
-            4'd14:   begin cosine =  12'sd724;  sine = -12'sd724;  end
-            default: begin cosine =  12'sd946;  sine = -12'sd392;  end
-        endcase
-    end
-
-    logic signed [11:0] cosine_reg;
-    logic signed [11:0] sine_reg;
     logic signed [15:0] entry_re;
     logic signed [15:0] entry_im;
     logic               mode_2;
@@ -133,10 +132,10 @@ module beam_lane #(
     logic               weight_2;
 
     always_ff @(posedge clk) begin
-        cosine_reg <= cosine;
-        sine_reg   <= sine;
-        entry_re   <= bcast_entry[15:0];
-        entry_im   <= bcast_entry[31:16];
+        cosine   <= cosine_of(phase);
+        sine     <= cosine_of(phase - 4'd4);
+        entry_re <= bcast_entry[15:0];
+        entry_im <= bcast_entry[31:16];
     end
 
     always_ff @(posedge clk) begin
@@ -165,8 +164,8 @@ module beam_lane #(
     logic               weight_3;
 
     always_ff @(posedge clk) begin
-        product_cos <= cosine_reg * entry_re;
-        product_sin <= sine_reg * entry_im;
+        product_cos <= cosine * entry_re;
+        product_sin <= sine * entry_im;
     end
 
     always_ff @(posedge clk) begin

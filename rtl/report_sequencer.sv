@@ -87,15 +87,17 @@ module report_sequencer #(
     localparam int PROJ_CYCLES    = 16 * PROJ_PASSES;
     localparam int REPORT_CYCLES  = 44544 / LANES + 216;
 
-    // Read request to accumulator, last chain result to sel_* and to the
-    // final coefficient store and wideband powers
-    localparam int LANE_DEPTH     = 10;
-    localparam int SELECT_DEPTH   = 9;
-    localparam int COLLECT_DEPTH  = 7;
+    // Pipeline depths of the other engine units
+    localparam int LANE_DEPTH     = 10;    // read request to accumulator
+    localparam int SELECT_DEPTH   = 9;     // last beam power to sel_*
+    localparam int COLLECT_DEPTH  = 7;     // last projection to wideband power
 
     localparam int BEAM_FIRST     = 3;
     localparam int BEAM_LAST      = BEAM_FIRST + BEAM_CYCLES - 1;
     localparam int SELECT_READY   = BEAM_LAST + LANE_DEPTH + LANES + SELECT_DEPTH;
+    // Projection indices reach the lanes five cycles after their read
+    // request, while sel_* takes three cycles through the broadcast root,
+    // so projection starts two cycles before sel_* is ready.
     localparam int PROJ_FIRST     = SELECT_READY - 2;
     localparam int PROJ_LAST      = PROJ_FIRST + PROJ_CYCLES - 1;
     localparam int LANES_ON       = BEAM_FIRST + 2;
@@ -349,12 +351,13 @@ module report_sequencer #(
     // Events and clock gates
     // ------------------------------------------------------------------------
 
+    assign event_done = report_end;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             quant_start     <= 1'b0;
             frame_start     <= 1'b0;
             report_end      <= 1'b0;
-            event_done      <= 1'b0;
             gate_lanes_en   <= 1'b0;
             gate_collect_en <= 1'b0;
             gate_quant_en   <= 1'b0;
@@ -362,7 +365,6 @@ module report_sequencer #(
             quant_start <= core_busy && at(cycle, QUANT_START);
             frame_start <= core_busy && at(cycle, FRAME_START);
             report_end  <= core_busy && at(cycle, REPORT_END);
-            event_done  <= core_busy && at(cycle, REPORT_END);
 
             if (core_busy && at(cycle, LANES_ON)) begin
                 gate_lanes_en <= 1'b1;
