@@ -191,8 +191,8 @@ module broadcast_tree #(
         end
     end
 
-    // The entries follow their indices by one cycle. Lanes 0 to 7 take layer
-    // 0 and lanes 8 to 15 layer 1 at 16 lanes; at 8 lanes every lane takes
+    // The entries follow their indices by one cycle. At 16 lanes, lanes 0 to
+    // 7 take layer 0 and lanes 8 to 15 layer 1. At 8 lanes every lane takes
     // the layer of the half.
     logic        second_for_low;
     logic        second_for_high;

@@ -3,11 +3,6 @@
 # run_tests.sh
 # Runs the engine unit testbenches at 16 and 8 lanes
 # ============================================================================
-#
-# With SIMULATOR unset the benches are built and run in Verilator. SIMULATOR
-# may instead hold a command template for the project simulator, with the
-# fields {files}, {top}, {lanes}, {seed} and {args}; the template is kept with
-# the other tool command lines.
 
 set -u
 
@@ -15,6 +10,10 @@ HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/rtl_engine}
 CASES=$OUT/cases
+
+# Verilator runs the benches unless SIMULATOR holds a command template for
+# the project simulator, with the fields {files}, {top}, {lanes}, {seed} and
+# {args}. The template is kept with the other tool command lines.
 SIMULATOR=${SIMULATOR:-}
 THREADS=${THREADS:-4}
 
