@@ -4,8 +4,10 @@
 # Unit testbenches of the control, ingest and wrapper units
 # ============================================================================
 #
-# SIM is the four-state simulator's compile-and-run command from the tool
-# settings. Every bench also runs in Verilator.
+# Every bench runs in the four-state simulator and in Verilator. SIMULATOR
+# is the simulator's command template with the fields {files}, {top},
+# {lanes}, {seed} and {args}, taken from the tool settings when it is not
+# in the environment.
 
 set -u
 
@@ -13,6 +15,11 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/control
 out=${OUT:-$root/build/rtl_control/unit}
 mkdir -p "$out"
+
+if [ -z "${SIMULATOR:-}" ]; then
+    SIMULATOR=$(printf 'print-simulator:\n\t@echo '"'"'$(SIMULATOR)'"'"'\n' \
+        | make -s -C "$root" -f tools/tools.mk -f - print-simulator 2>/dev/null)
+fi
 
 passed=0
 failed=0
@@ -86,11 +93,17 @@ four_state() {
     local top=$1 expect=$2 tag=$3
     shift 3
     local log=$out/$top.$tag.4state.log
-    if [ -z "${SIM:-}" ]; then
-        fail "$top $tag four-state: SIM is not set"
+    local command
+    if [ -z "$SIMULATOR" ]; then
+        fail "$top $tag four-state: no SIMULATOR in the environment or the tool settings"
         return
     fi
-    (cd "$root" && $SIM -f "$out/$top.f" --top "$top" +cases="$cases" "$@") > "$log" 2>&1
+    command=${SIMULATOR//\{files\}/$out/$top.f}
+    command=${command//\{top\}/$top}
+    command=${command//\{lanes\}/16}
+    command=${command//\{seed\}/1}
+    command=${command//\{args\}/+cases=$cases $*}
+    (cd "$root" && eval "$command") > "$log" 2>&1
     judge "$top $tag four-state" "$log" $? "$expect"
 }
 
