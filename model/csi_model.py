@@ -137,6 +137,7 @@ def group_indices(group):
 
 def beam_components(beam):
     """(u1, u2) of beam u = 4 u2 + u1."""
+    # u1 is the low digit, as in the codebook's n = N1 n2 + n1. The transposed order reports other beams.
     u2, u1 = divmod(beam, 4)
     return u1, u2
 
@@ -830,3 +831,49 @@ def projection_lane_job(pass_index, lane, lanes):
     subband, polarization = divmod(pass_index // halves, POLARIZATIONS)
     job = 8 * half + lane
     return ProjectionJob(subband, polarization, job // 8, (job % 8) // 2, job % 2)
+
+
+# ----------------------------------------------------------------------------
+# Test case files
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class CaseFile:
+    config: Config
+    cov_loaded: bool
+    eig_loaded: bool
+    carrier: int
+    lanes: int
+    cov: list
+    eig: list
+    words: list
+
+    def report(self):
+        found = self.carrier == self.config.carrier
+        return compute_report(
+            self.cov, self.eig, self.config, self.lanes, self.cov_loaded and found, self.eig_loaded and found
+        )
+
+
+def load_case(path):
+    """Reads a tests/cases file: header, beats and expected report words."""
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+    values = [int(line, 16) for line in lines]
+    if len(values) != 1 + COV_BEATS + EIG_BEATS + REPORT_WORDS // 2:
+        raise ValueError(f"{path}: {len(values)} words")
+    header = values[0]
+    words = []
+    for line in values[1 + COV_BEATS + EIG_BEATS:]:
+        words += [line & ((1 << 64) - 1), line >> 64]
+    return CaseFile(
+        Config.from_register(header & 0xFFFFFFFF),
+        bool((header >> 32) & 1),
+        bool((header >> 33) & 1),
+        (header >> 36) & 7,
+        (header >> 40) & 0xFF,
+        parse_covariance_beats(values[1:1 + COV_BEATS]),
+        parse_eigenvector_beats(values[1 + COV_BEATS:1 + COV_BEATS + EIG_BEATS]),
+        words,
+    )

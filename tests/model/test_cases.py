@@ -83,6 +83,10 @@ class CaseFileTest(unittest.TestCase):
                     expected += [line & ((1 << 64) - 1), line >> 64]
                 self.assertEqual(expected, report.words)
 
+                loaded = model.load_case(CASE_DIR / f"{name}.hex")
+                self.assertEqual(loaded.words, expected)
+                self.assertEqual(loaded.report().words, expected)
+
     def test_generator_reproduces_files(self):
         with tempfile.TemporaryDirectory() as directory:
             gen_cases.generate(directory)
