@@ -132,7 +132,6 @@ foreach {west east} $stacks {
         set x [expr {$x + $width + ($orient eq "MY" ? $pair_channel : $pair_gap)}]
     }
 }
-set bank_field_east $x
 
 # The coefficient store faces west towards the lanes, with room east of it
 # for the report registers.
