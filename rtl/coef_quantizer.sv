@@ -431,12 +431,12 @@ module coef_quantizer (
     // Stage tags
     // ------------------------------------------------------------------------
 
-    logic             issue_valid;
-    logic             issue_half;
-    logic [5:0]       issue_word;
+    logic              issue_valid;
+    logic              issue_half;
+    logic [5:0]        issue_word;
     logic [STAGES-1:0] tag_valid;
     logic [STAGES-1:0] tag_half;
-    logic [5:0]       tag_word [STAGES];
+    logic [5:0]        tag_word [STAGES];
 
     always_comb begin
         logic [6:0] offset;
@@ -493,7 +493,9 @@ module coef_quantizer (
     // Reference power
     // ------------------------------------------------------------------------
 
-    // |c*|^2, then 23170 |c*|^2 - 1 for the k2 thresholds
+    // |c*|^2, then 23170 |c*|^2 - 1 for the k2 thresholds. A 16-bit square
+    // has 136 partial product bits, fewer than a 16x12 product, so each
+    // square takes one stage and the sum the next.
     logic signed [15:0] reference_real;
     logic signed [15:0] reference_imag;
     logic [30:0]        reference_real_square;
@@ -535,8 +537,8 @@ module coef_quantizer (
         logic [30:0] real_square;
         logic [30:0] imag_square;
 
-        logic [31:0] x_magnitude;
-        logic [31:0] y_magnitude;
+        logic [31:0] x_inverted;
+        logic [31:0] y_inverted;
         logic        x_negative [3];
         logic        y_negative [3];
         logic [31:0] square [3];
@@ -575,27 +577,28 @@ module coef_quantizer (
             imag_square <= imag_product[30:0];
         end
 
-        // Final adds and magnitudes
+        // Final adds. A negative x or y is kept inverted, one below its
+        // magnitude, and the missing 1 is added in the next stage.
         always_ff @(posedge clk) begin
             logic [32:0] x;
             logic [32:0] y;
-            logic [32:0] x_negated;
-            logic [32:0] y_negated;
             x = x_sum + x_carry;
             y = y_sum + y_carry;
-            x_negated = ~x_sum + ~x_carry + 33'd2;
-            y_negated = ~y_sum + ~y_carry + 33'd2;
-            x_magnitude <= x[32] ? x_negated[31:0] : x[31:0];
-            y_magnitude <= y[32] ? y_negated[31:0] : y[31:0];
+            x_inverted <= x[31:0] ^ {32{x[32]}};
+            y_inverted <= y[31:0] ^ {32{y[32]}};
             x_negative[0] <= x[32];
             y_negative[0] <= y[32];
             square[0] <= {1'b0, real_square} + {1'b0, imag_square};
         end
 
-        // Larger and smaller magnitude. One comparison against 13573 then
-        // decides both sector borders.
+        // Magnitudes, larger and smaller. One comparison against 13573
+        // then decides both sector borders.
         always_ff @(posedge clk) begin
-            logic toward;
+            logic [31:0] x_magnitude;
+            logic [31:0] y_magnitude;
+            logic        toward;
+            x_magnitude = x_inverted + {31'd0, x_negative[0]};
+            y_magnitude = y_inverted + {31'd0, y_negative[0]};
             toward = y_magnitude <= x_magnitude;
             toward_x[0] <= toward;
             major <= toward ? x_magnitude : y_magnitude;
