@@ -87,18 +87,33 @@ module report_packer (
     // Quantizer results
     // ========================================================================
 
+    // A field is registered once on arrival, so that the word decode and
+    // the write enables of the 912 field bits start from local registers.
     logic [5:0]  strongest;
     logic [47:0] amplitude;
+    logic        field_valid;
+    logic [5:0]  field_word;
+    logic [23:0] field_data;
     logic [23:0] field [FIELDS];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            field_valid <= 1'b0;
+        end else begin
+            field_valid <= sub_valid;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (wide_valid) begin
             strongest <= i13;
             amplitude <= k1;
         end
+        field_word <= sub_word;
+        field_data <= sub_field;
         for (int f = 0; f < FIELDS; f++) begin
-            if (sub_valid && sub_word == 6'(f)) begin
-                field[f] <= sub_field;
+            if (field_valid && field_word == 6'(f)) begin
+                field[f] <= field_data;
             end
         end
     end
