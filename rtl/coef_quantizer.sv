@@ -234,10 +234,11 @@ module coef_quantizer (
 
     // Comparison tree, one level a cycle. Ties keep the lower index, and
     // indices of 2L and above never win.
-    logic [3:0] pair_upper [2];
-    logic [1:0] lower_winner [2];
-    logic [2:0] upper_winner [2];
-    logic [2:0] strongest [2];
+    logic [3:0]  pair_upper [2];
+    logic [1:0]  lower_winner [2];
+    logic [2:0]  upper_winner [2];
+    logic [2:0]  strongest [2];
+    logic [36:0] strongest_power [2];
 
     always_ff @(posedge clk) begin
         for (int r = 0; r < 2; r++) begin
@@ -281,6 +282,19 @@ module coef_quantizer (
         end
     end
 
+    // P* of each layer, taken with the decision
+    always_ff @(posedge clk) begin
+        for (int r = 0; r < 2; r++) begin
+            logic [2:0] lower;
+            lower = {1'b0, lower_winner[r]};
+            if (beams_three && power[r][upper_winner[r]] > power[r][lower]) begin
+                strongest_power[r] <= power[r][upper_winner[r]];
+            end else begin
+                strongest_power[r] <= power[r][lower];
+            end
+        end
+    end
+
     assign i13 = {strongest[1], strongest[0]};
 
     // ------------------------------------------------------------------------
@@ -298,7 +312,7 @@ module coef_quantizer (
     always_ff @(posedge clk) begin
         for (int r = 0; r < 2; r++) begin
             logic [127:0] scaled;
-            scaled = amplitude_threshold(power[r][strongest[r]]);
+            scaled = amplitude_threshold(strongest_power[r]);
             scaled_sum[r] <= scaled[53:0];
             scaled_carry[r] <= scaled[117:64];
         end
