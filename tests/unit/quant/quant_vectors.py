@@ -7,6 +7,7 @@
 import argparse
 import random
 import sys
+from collections import Counter
 from math import isqrt
 from pathlib import Path
 
@@ -315,7 +316,46 @@ def power_word(powers, beams, rng, garbage):
 # ----------------------------------------------------------------------------
 
 
-def make_case(rng, kind, beams, rank2, psk8, sbamp, valid=True, garbage=False):
+def count_borders(store, beams, rank2, tally):
+    """Decisions of one case that sit exactly on a border."""
+    powers = model.wideband_powers(store)
+    for layer in range(2 if rank2 else 1):
+        strongest = model.strongest_index(powers[layer])
+        strongest_power = powers[layer][strongest]
+        k1 = model.wideband_amplitudes(powers[layer])
+        for i, power in enumerate(powers[layer]):
+            if i == strongest:
+                continue
+            if power == powers[layer][strongest]:
+                tally["wideband tie with the strongest"] += 1
+            for n in range(7):
+                if model.AMPLITUDE_SCALE * (1 << n) * power == model.AMPLITUDE_THRESHOLD * strongest_power:
+                    tally["k1 on 23170"] += 1
+        for subband in range(model.SUBBANDS):
+            row = store[layer][subband]
+            reference = row[strongest]
+            for i in range(2 * beams):
+                if i == strongest or k1[i] == 0:
+                    continue
+                x, y = model.relative_phase_products(row[i], reference)
+                ax, ay = abs(x), abs(y)
+                if model.PHASE_SCALE * ay == model.PHASE_THRESHOLD * ax and ax:
+                    tally["8PSK on 13573 near the x axis"] += 1
+                if model.PHASE_SCALE * ax == model.PHASE_THRESHOLD * ay and ay:
+                    tally["8PSK on 13573 near the y axis"] += 1
+                if ax == ay and ax:
+                    tally["QPSK on |x| = |y|"] += 1
+                if (x == 0) != (y == 0):
+                    tally["on an axis"] += 1
+                if max(ax, ay) == 1 << 31:
+                    tally["product of 2^31"] += 1
+                left = model.AMPLITUDE_SCALE * model.magnitude_squared(row[i]) * (1 << (7 - k1[i]))
+                right = model.AMPLITUDE_THRESHOLD * model.magnitude_squared(reference)
+                if right and abs(left - right) < (1 << (15 + 7 - k1[i])):
+                    tally["k2 within one step of 23170"] += 1
+
+
+def make_case(rng, kind, beams, rank2, psk8, sbamp, valid=True, garbage=False, tally=None):
     builders = {
         "zero": lambda: zero_store(beams),
         "random": lambda: random_store(rng, beams),
@@ -326,6 +366,8 @@ def make_case(rng, kind, beams, rank2, psk8, sbamp, valid=True, garbage=False):
         "tie": lambda: tie_store(rng, beams),
     }
     store = builders[kind]()
+    if tally is not None:
+        count_borders(store, beams, rank2, tally)
     carrier = rng.randrange(8)
     group = (rng.randrange(4), rng.randrange(4))
     chosen = sorted(rng.sample(range(16), beams))
@@ -402,9 +444,10 @@ def main():
 
     rng = random.Random(args.seed)
     plan = case_plan(rng, args.random)
+    tally = Counter()
     lines = [len(plan)]
     for kind, beams, rank2, psk8, sbamp, valid, garbage in plan:
-        lines += make_case(rng, kind, beams, rank2, psk8, sbamp, valid, garbage)
+        lines += make_case(rng, kind, beams, rank2, psk8, sbamp, valid, garbage, tally)
     if args.corrupt:
         lines[1 + CASE_LINES * (len(plan) // 2) + 41 + 7] ^= 1 << 5
 
@@ -414,6 +457,8 @@ def main():
         for value in lines:
             handle.write(f"{value:0256x}\n")
     print(f"{len(plan)} cases written to {args.out}")
+    for name in sorted(tally):
+        print(f"  {tally[name]:6d}  {name}")
 
 
 if __name__ == "__main__":
