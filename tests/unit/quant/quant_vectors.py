@@ -435,7 +435,7 @@ def case_plan(rng, count):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Writes the quantizer testbench vectors.")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=40, help="random cases after the fixed ones")
