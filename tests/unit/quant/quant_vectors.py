@@ -36,7 +36,7 @@ COEF_MAX = model.COEF_MAX
 COEF_MIN = model.COEF_MIN
 
 # ----------------------------------------------------------------------------
-# Coefficient helpers
+# Coefficient construction
 # ----------------------------------------------------------------------------
 
 
