@@ -34,18 +34,18 @@ module broadcast_tree #(
     input  logic [1:0]               sel_q2,
     input  logic [15:0]              sel_beams,
 
-    // Lanes
-    output logic [LANES-1:0]         bcast_mode,
-    output logic [LANES-1:0]         bcast_first,
-    output logic [LANES-1:0]         bcast_last,
-    output logic [LANES-1:0]         bcast_weight,
-    output logic [LANES-1:0]         bcast_half,
-    output logic [LANES-1:0][3:0]    bcast_index1,
-    output logic [LANES-1:0][3:0]    bcast_index2,
-    output logic [LANES-1:0][1:0]    bcast_q1,
-    output logic [LANES-1:0][1:0]    bcast_q2,
-    output logic [LANES-1:0][3:0]    bcast_beam,
-    output logic [LANES-1:0][31:0]   bcast_entry
+    // Lanes, in the ascending order of the lane array
+    output logic [0:LANES-1]         bcast_mode,
+    output logic [0:LANES-1]         bcast_first,
+    output logic [0:LANES-1]         bcast_last,
+    output logic [0:LANES-1]         bcast_weight,
+    output logic [0:LANES-1]         bcast_half,
+    output logic [0:LANES-1][3:0]    bcast_index1,
+    output logic [0:LANES-1][3:0]    bcast_index2,
+    output logic [0:LANES-1][1:0]    bcast_q1,
+    output logic [0:LANES-1][1:0]    bcast_q2,
+    output logic [0:LANES-1][3:0]    bcast_beam,
+    output logic [0:LANES-1][31:0]   bcast_entry
 );
 
     localparam int BRANCHES = LANES / 4;

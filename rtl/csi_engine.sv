@@ -410,20 +410,23 @@ module csi_engine #(
     // Broadcast and lanes
     // =========================================================================
 
+    // Every net of the lane array is declared ascending, because an instance
+    // array gives its last instance the lowest bits. Element i then connects
+    // to u_lane[i].
     logic [1:0]             sel_q1;
     logic [1:0]             sel_q2;
     logic [15:0]            sel_beams;
-    logic [LANES-1:0]       bcast_mode;
-    logic [LANES-1:0]       bcast_first;
-    logic [LANES-1:0]       bcast_last;
-    logic [LANES-1:0]       bcast_weight;
-    logic [LANES-1:0]       bcast_half;
-    logic [LANES-1:0][3:0]  bcast_index1;
-    logic [LANES-1:0][3:0]  bcast_index2;
-    logic [LANES-1:0][1:0]  bcast_q1;
-    logic [LANES-1:0][1:0]  bcast_q2;
-    logic [LANES-1:0][3:0]  bcast_beam;
-    logic [LANES-1:0][31:0] bcast_entry;
+    logic [0:LANES-1]       bcast_mode;
+    logic [0:LANES-1]       bcast_first;
+    logic [0:LANES-1]       bcast_last;
+    logic [0:LANES-1]       bcast_weight;
+    logic [0:LANES-1]       bcast_half;
+    logic [0:LANES-1][3:0]  bcast_index1;
+    logic [0:LANES-1][3:0]  bcast_index2;
+    logic [0:LANES-1][1:0]  bcast_q1;
+    logic [0:LANES-1][1:0]  bcast_q2;
+    logic [0:LANES-1][3:0]  bcast_beam;
+    logic [0:LANES-1][31:0] bcast_entry;
 
     broadcast_tree #(
         .LANES (LANES)
@@ -460,43 +463,45 @@ module csi_engine #(
         .bcast_entry  (bcast_entry)
     );
 
-    // Results shift from lane i + 1 into lane i and leave from lane 0.
-    logic [LANES:0]       chain_valid;
-    logic [LANES:0]       chain_mode;
-    logic [LANES:0][39:0] chain_value;
+    logic [0:LANES-1][3:0] lane_number;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_number
+        assign lane_number[lane] = 4'(lane);
+    end
+
+    // Results shift from lane i + 1 into lane i and leave from lane 0
+    logic [0:LANES]       chain_valid;
+    logic [0:LANES]       chain_mode;
+    logic [0:LANES][39:0] chain_value;
 
     assign chain_valid[LANES] = 1'b0;
-    assign chain_mode[LANES] = 1'b0;
+    assign chain_mode[LANES]  = 1'b0;
     assign chain_value[LANES] = '0;
 
-    // The lane number is a parameter of beam_lane, so the lanes are a
-    // generate loop and not an instance array.
-    for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
-        beam_lane #(
-            .LANE  (lane),
-            .LANES (LANES)
-        ) u_beam (
-            .clk             (lanes_clk),
-            .reset           (core_reset),
-            .bcast_mode      (bcast_mode[lane]),
-            .bcast_first     (bcast_first[lane]),
-            .bcast_last      (bcast_last[lane]),
-            .bcast_weight    (bcast_weight[lane]),
-            .bcast_half      (bcast_half[lane]),
-            .bcast_index1    (bcast_index1[lane]),
-            .bcast_index2    (bcast_index2[lane]),
-            .bcast_q1        (bcast_q1[lane]),
-            .bcast_q2        (bcast_q2[lane]),
-            .bcast_beam      (bcast_beam[lane]),
-            .bcast_entry     (bcast_entry[lane]),
-            .chain_in_valid  (chain_valid[lane + 1]),
-            .chain_in_mode   (chain_mode[lane + 1]),
-            .chain_in_value  (chain_value[lane + 1]),
-            .chain_out_valid (chain_valid[lane]),
-            .chain_out_mode  (chain_mode[lane]),
-            .chain_out_value (chain_value[lane])
-        );
-    end
+    beam_lane #(
+        .LANES (LANES)
+    ) u_lane [0:LANES-1] (
+        .clk             (lanes_clk),
+        .reset           (core_reset),
+        .lane_index      (lane_number),
+        .bcast_mode      (bcast_mode),
+        .bcast_first     (bcast_first),
+        .bcast_last      (bcast_last),
+        .bcast_weight    (bcast_weight),
+        .bcast_half      (bcast_half),
+        .bcast_index1    (bcast_index1),
+        .bcast_index2    (bcast_index2),
+        .bcast_q1        (bcast_q1),
+        .bcast_q2        (bcast_q2),
+        .bcast_beam      (bcast_beam),
+        .bcast_entry     (bcast_entry),
+        .chain_in_valid  (chain_valid[1:LANES]),
+        .chain_in_mode   (chain_mode[1:LANES]),
+        .chain_in_value  (chain_value[1:LANES]),
+        .chain_out_valid (chain_valid[0:LANES-1]),
+        .chain_out_mode  (chain_mode[0:LANES-1]),
+        .chain_out_value (chain_value[0:LANES-1])
+    );
 
     // =========================================================================
     // Selection, collection and coefficient store

@@ -29,18 +29,20 @@ module beam_lane_tb #(
     // Broadcast driven by the bench
     // ------------------------------------------------------------------------
 
-    logic             index_mode;
-    logic             index_first;
-    logic             index_last;
-    logic             index_weight;
-    logic             index_half;
-    logic [3:0]       index1;
-    logic [3:0]       index2;
-    logic [1:0]       index_q1;
-    logic [1:0]       index_q2;
-    logic [15:0]      index_beams;
-    logic [1:0][31:0] entry_value;
-    logic [LANES-1:0][31:0] lane_entry;
+    logic                   index_mode;
+    logic                   index_first;
+    logic                   index_last;
+    logic                   index_weight;
+    logic                   index_half;
+    logic [3:0]             index1;
+    logic [3:0]             index2;
+    logic [1:0]             index_q1;
+    logic [1:0]             index_q2;
+    logic [15:0]            index_beams;
+    logic [1:0][31:0]       entry_value;
+    logic [0:LANES-1][31:0] lane_entry;
+    logic [0:LANES-1][3:0]  lane_beam;
+    logic [0:LANES-1][3:0]  lane_number;
 
     // Entries follow their indices by one cycle; lanes 8 to 15 take layer 1
     always_ff @(posedge clk) begin
@@ -53,37 +55,42 @@ module beam_lane_tb #(
         end
     end
 
-    logic [LANES:0]       chain_valid;
-    logic [LANES:0]       chain_mode;
-    logic [LANES:0][39:0] chain_value;
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+        assign lane_beam[lane]   = index_beams[4 * ((lane % 8) / 2) +: 4];
+        assign lane_number[lane] = 4'(lane);
+    end
+
+    // Lane i reads chain element i + 1 and drives element i
+    logic [0:LANES]       chain_valid;
+    logic [0:LANES]       chain_mode;
+    logic [0:LANES][39:0] chain_value;
 
     assign chain_valid[LANES] = 1'b0;
     assign chain_mode[LANES]  = 1'b0;
     assign chain_value[LANES] = '0;
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-        beam_lane #(.LANE(lane), .LANES(LANES)) u_lane (
-            .clk             (clk),
-            .reset           (reset),
-            .bcast_mode      (index_mode),
-            .bcast_first     (index_first),
-            .bcast_last      (index_last),
-            .bcast_weight    (index_weight),
-            .bcast_half      (index_half),
-            .bcast_index1    (index1),
-            .bcast_index2    (index2),
-            .bcast_q1        (index_q1),
-            .bcast_q2        (index_q2),
-            .bcast_beam      (index_beams[4 * ((lane % 8) / 2) +: 4]),
-            .bcast_entry     (lane_entry[lane]),
-            .chain_in_valid  (chain_valid[lane + 1]),
-            .chain_in_mode   (chain_mode[lane + 1]),
-            .chain_in_value  (chain_value[lane + 1]),
-            .chain_out_valid (chain_valid[lane]),
-            .chain_out_mode  (chain_mode[lane]),
-            .chain_out_value (chain_value[lane])
-        );
-    end
+    beam_lane #(.LANES(LANES)) u_lane [0:LANES-1] (
+        .clk             (clk),
+        .reset           (reset),
+        .lane_index      (lane_number),
+        .bcast_mode      (index_mode),
+        .bcast_first     (index_first),
+        .bcast_last      (index_last),
+        .bcast_weight    (index_weight),
+        .bcast_half      (index_half),
+        .bcast_index1    (index1),
+        .bcast_index2    (index2),
+        .bcast_q1        (index_q1),
+        .bcast_q2        (index_q2),
+        .bcast_beam      (lane_beam),
+        .bcast_entry     (lane_entry),
+        .chain_in_valid  (chain_valid[1:LANES]),
+        .chain_in_mode   (chain_mode[1:LANES]),
+        .chain_in_value  (chain_value[1:LANES]),
+        .chain_out_valid (chain_valid[0:LANES-1]),
+        .chain_out_mode  (chain_mode[0:LANES-1]),
+        .chain_out_value (chain_value[0:LANES-1])
+    );
 
     // ------------------------------------------------------------------------
     // Checks in chain order

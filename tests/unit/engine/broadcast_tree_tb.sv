@@ -69,17 +69,17 @@ module broadcast_tree_tb #(
     logic [1:0]              sel_q1;
     logic [1:0]              sel_q2;
     logic [15:0]             sel_beams;
-    logic [LANES-1:0]        bcast_mode;
-    logic [LANES-1:0]        bcast_first;
-    logic [LANES-1:0]        bcast_last;
-    logic [LANES-1:0]        bcast_weight;
-    logic [LANES-1:0]        bcast_half;
-    logic [LANES-1:0][3:0]   bcast_index1;
-    logic [LANES-1:0][3:0]   bcast_index2;
-    logic [LANES-1:0][1:0]   bcast_q1;
-    logic [LANES-1:0][1:0]   bcast_q2;
-    logic [LANES-1:0][3:0]   bcast_beam;
-    logic [LANES-1:0][31:0]  bcast_entry;
+    logic [0:LANES-1]        bcast_mode;
+    logic [0:LANES-1]        bcast_first;
+    logic [0:LANES-1]        bcast_last;
+    logic [0:LANES-1]        bcast_weight;
+    logic [0:LANES-1]        bcast_half;
+    logic [0:LANES-1][3:0]   bcast_index1;
+    logic [0:LANES-1][3:0]   bcast_index2;
+    logic [0:LANES-1][1:0]   bcast_q1;
+    logic [0:LANES-1][1:0]   bcast_q2;
+    logic [0:LANES-1][3:0]   bcast_beam;
+    logic [0:LANES-1][31:0]  bcast_entry;
 
     broadcast_tree #(.LANES(LANES)) u_bcast (.*);
 

@@ -225,17 +225,17 @@ module engine_tb #(
     logic [1:0]              sel_q1;
     logic [1:0]              sel_q2;
     logic [15:0]             sel_beams;
-    logic [LANES-1:0]        bcast_mode;
-    logic [LANES-1:0]        bcast_first;
-    logic [LANES-1:0]        bcast_last;
-    logic [LANES-1:0]        bcast_weight;
-    logic [LANES-1:0]        bcast_half;
-    logic [LANES-1:0][3:0]   bcast_index1;
-    logic [LANES-1:0][3:0]   bcast_index2;
-    logic [LANES-1:0][1:0]   bcast_q1;
-    logic [LANES-1:0][1:0]   bcast_q2;
-    logic [LANES-1:0][3:0]   bcast_beam;
-    logic [LANES-1:0][31:0]  bcast_entry;
+    logic [0:LANES-1]        bcast_mode;
+    logic [0:LANES-1]        bcast_first;
+    logic [0:LANES-1]        bcast_last;
+    logic [0:LANES-1]        bcast_weight;
+    logic [0:LANES-1]        bcast_half;
+    logic [0:LANES-1][3:0]   bcast_index1;
+    logic [0:LANES-1][3:0]   bcast_index2;
+    logic [0:LANES-1][1:0]   bcast_q1;
+    logic [0:LANES-1][1:0]   bcast_q2;
+    logic [0:LANES-1][3:0]   bcast_beam;
+    logic [0:LANES-1][31:0]  bcast_entry;
 
     broadcast_tree #(.LANES(LANES)) u_bcast (
         .clk          (clk),
@@ -270,37 +270,41 @@ module engine_tb #(
         .bcast_entry  (bcast_entry)
     );
 
-    logic [LANES:0]        chain_valid;
-    logic [LANES:0]        chain_mode;
-    logic [LANES:0][39:0]  chain_value;
+    logic [0:LANES-1][3:0]   lane_number;
+    logic [0:LANES]          chain_valid;
+    logic [0:LANES]          chain_mode;
+    logic [0:LANES][39:0]    chain_value;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_number
+        assign lane_number[lane] = 4'(lane);
+    end
 
     assign chain_valid[LANES] = 1'b0;
     assign chain_mode[LANES]  = 1'b0;
     assign chain_value[LANES] = '0;
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-        beam_lane #(.LANE(lane), .LANES(LANES)) u_lane (
-            .clk             (lanes_clk),
-            .reset           (reset),
-            .bcast_mode      (bcast_mode[lane]),
-            .bcast_first     (bcast_first[lane]),
-            .bcast_last      (bcast_last[lane]),
-            .bcast_weight    (bcast_weight[lane]),
-            .bcast_half      (bcast_half[lane]),
-            .bcast_index1    (bcast_index1[lane]),
-            .bcast_index2    (bcast_index2[lane]),
-            .bcast_q1        (bcast_q1[lane]),
-            .bcast_q2        (bcast_q2[lane]),
-            .bcast_beam      (bcast_beam[lane]),
-            .bcast_entry     (bcast_entry[lane]),
-            .chain_in_valid  (chain_valid[lane + 1]),
-            .chain_in_mode   (chain_mode[lane + 1]),
-            .chain_in_value  (chain_value[lane + 1]),
-            .chain_out_valid (chain_valid[lane]),
-            .chain_out_mode  (chain_mode[lane]),
-            .chain_out_value (chain_value[lane])
-        );
-    end
+    beam_lane #(.LANES(LANES)) u_lane [0:LANES-1] (
+        .clk             (lanes_clk),
+        .reset           (reset),
+        .lane_index      (lane_number),
+        .bcast_mode      (bcast_mode),
+        .bcast_first     (bcast_first),
+        .bcast_last      (bcast_last),
+        .bcast_weight    (bcast_weight),
+        .bcast_half      (bcast_half),
+        .bcast_index1    (bcast_index1),
+        .bcast_index2    (bcast_index2),
+        .bcast_q1        (bcast_q1),
+        .bcast_q2        (bcast_q2),
+        .bcast_beam      (bcast_beam),
+        .bcast_entry     (bcast_entry),
+        .chain_in_valid  (chain_valid[1:LANES]),
+        .chain_in_mode   (chain_mode[1:LANES]),
+        .chain_in_value  (chain_value[1:LANES]),
+        .chain_out_valid (chain_valid[0:LANES-1]),
+        .chain_out_mode  (chain_mode[0:LANES-1]),
+        .chain_out_value (chain_value[0:LANES-1])
+    );
 
     beam_select u_select (
         .clk         (clk),
