@@ -61,6 +61,18 @@ module coef_collect (
         input_value <= chain_value[39:13];
     end
 
+    // Local copy of L, which is stable through the report, so that the slot
+    // decode does not start at the sequencer
+    logic [2:0] beams;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beams <= 3'd2;
+        end else begin
+            beams <= cfg_beams;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Rounding
     // ------------------------------------------------------------------------
@@ -72,6 +84,8 @@ module coef_collect (
     logic               round_pol;
     logic [4:0]         round_subband;
     logic               round_first;
+    logic               round_used;
+    logic [2:0]         round_slot;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -88,6 +102,8 @@ module coef_collect (
         round_job     <= input_job;
         round_pol     <= input_pol;
         round_subband <= input_subband;
+        round_used    <= {1'b0, input_job[2:1]} < beams;
+        round_slot    <= input_pol ? 3'(input_job[2:1]) + beams : 3'(input_job[2:1]);
     end
 
     logic               coef_valid;
@@ -96,31 +112,52 @@ module coef_collect (
     logic               coef_pol;
     logic [4:0]         coef_subband;
     logic               coef_first;
+    logic               coef_used;
+    logic [2:0]         coef_slot;
+    logic [7:0]         coef_write;
+    logic [14:0]        coef_folded;
+    logic               coef_negative;
     logic               round_fits;
+    logic signed [15:0] round_saturated;
 
     assign round_fits = round_value[25:15] == {11{round_value[15]}};
+
+    always_comb begin
+        if (round_fits) begin
+            round_saturated = round_value[15:0];
+        end else if (round_value[25]) begin
+            round_saturated = 16'sh8000;
+        end else begin
+            round_saturated = 16'sh7fff;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             coef_valid <= 1'b0;
             coef_first <= 1'b0;
+            coef_write <= '0;
         end else begin
             coef_valid <= round_valid;
             coef_first <= round_first;
+            for (int slot = 0; slot < 8; slot++) begin
+                coef_write[slot] <= round_valid && round_job[0] && round_used && (round_pol || !round_job[3])
+                                    && round_slot == 3'(slot);
+            end
         end
     end
 
+    // With s the sign and y = x ^ s, x^2 equals y^2 + s (2 y + 1), so the
+    // squarer needs no negation.
     always_ff @(posedge clk) begin
-        if (round_fits) begin
-            coef_value <= round_value[15:0];
-        end else if (round_value[25]) begin
-            coef_value <= 16'sh8000;
-        end else begin
-            coef_value <= 16'sh7fff;
-        end
-        coef_job     <= round_job;
-        coef_pol     <= round_pol;
-        coef_subband <= round_subband;
+        coef_value    <= round_saturated;
+        coef_job      <= round_job;
+        coef_pol      <= round_pol;
+        coef_subband  <= round_subband;
+        coef_used     <= round_used;
+        coef_slot     <= round_slot;
+        coef_folded   <= round_saturated[14:0] ^ {15{round_saturated[15]}};
+        coef_negative <= round_saturated[15];
     end
 
     // ------------------------------------------------------------------------
@@ -132,8 +169,6 @@ module coef_collect (
     logic [1:0]   coef_beam;
     logic         coef_layer;
     logic         coef_imag;
-    logic         coef_used;
-    logic [2:0]   coef_slot;
     logic [15:0]  real_hold;
     logic [31:0]  layer1_hold [4];
     logic         write_layer;
@@ -141,8 +176,6 @@ module coef_collect (
     assign coef_beam  = coef_job[2:1];
     assign coef_layer = coef_job[3];
     assign coef_imag  = coef_job[0];
-    assign coef_used  = {1'b0, coef_beam} < cfg_beams;
-    assign coef_slot  = coef_pol ? 3'(coef_beam) + cfg_beams : 3'(coef_beam);
 
     always_ff @(posedge clk) begin
         if (coef_valid && !coef_imag) begin
@@ -174,11 +207,15 @@ module coef_collect (
             coef_wr_data <= '0;
         end else if (coef_wr_en) begin
             for (int beam = 0; beam < 4; beam++) begin
-                coef_wr_data[32 * beam +: 32] <= 3'(beam) < cfg_beams ? layer1_hold[beam] : 32'd0;
+                coef_wr_data[32 * beam +: 32] <= 3'(beam) < beams ? layer1_hold[beam] : 32'd0;
             end
             coef_wr_data[255:128] <= '0;
-        end else if (coef_valid && coef_imag && coef_used && (coef_pol || !coef_layer)) begin
-            coef_wr_data[32 * coef_slot +: 32] <= {coef_value, real_hold};
+        end else begin
+            for (int slot = 0; slot < 8; slot++) begin
+                if (coef_write[slot]) begin
+                    coef_wr_data[32 * slot +: 32] <= {coef_value, real_hold};
+                end
+            end
         end
     end
 
@@ -186,16 +223,56 @@ module coef_collect (
     // Squares
     // ------------------------------------------------------------------------
 
-    // The square is split into byte products in the first stage and summed
-    // in the second.
+    // Row i of y^2 holds y_i at bit 2 i and y_i y_j at bit i + j + 1 for
+    // j > i, bits 2 i to i + 15, so rows i and i + 8 never overlap and share
+    // one word. The eight words and the sign row are reduced to a sum and a
+    // carry word here and added in the next stage.
+    typedef struct packed {
+        logic [30:0] sum;
+        logic [30:0] carry;
+    } redundant_t;
+
+    function automatic redundant_t add3(input logic [30:0] first, input logic [30:0] second,
+                                        input logic [30:0] third);
+        add3.sum   = first ^ second ^ third;
+        add3.carry = ((first & second) | (first & third) | (second & third)) << 1;
+    endfunction
+
+    logic [30:0] square_row [9];
+    redundant_t  square_level1 [3];
+    redundant_t  square_level2 [2];
+    redundant_t  square_level3;
+    redundant_t  square_level4;
+
+    always_comb begin
+        for (int word = 0; word < 8; word++) begin
+            square_row[word] = '0;
+            for (int bit_index = word; bit_index < 15; bit_index += 8) begin
+                if (coef_folded[bit_index]) begin
+                    square_row[word] = square_row[word]
+                                     | ((31'(coef_folded) >> (bit_index + 1)) << (2 * bit_index + 2))
+                                     | (31'd1 << (2 * bit_index));
+                end
+            end
+        end
+        square_row[8] = coef_negative ? {15'd0, coef_folded, 1'b1} : 31'd0;
+
+        square_level1[0] = add3(square_row[0], square_row[1], square_row[2]);
+        square_level1[1] = add3(square_row[3], square_row[4], square_row[5]);
+        square_level1[2] = add3(square_row[6], square_row[7], square_row[8]);
+        square_level2[0] = add3(square_level1[0].sum, square_level1[0].carry, square_level1[1].sum);
+        square_level2[1] = add3(square_level1[1].carry, square_level1[2].sum, square_level1[2].carry);
+        square_level3    = add3(square_level2[0].sum, square_level2[0].carry, square_level2[1].sum);
+        square_level4    = add3(square_level3.sum, square_level3.carry, square_level2[1].carry);
+    end
+
     logic               square_valid;
     logic               square_imag;
     logic               square_used;
     logic [3:0]         square_index;
     logic               square_first;
-    logic signed [15:0] square_high;
-    logic signed [16:0] square_cross;
-    logic [15:0]        square_low;
+    logic [30:0]        square_sum;
+    logic [30:0]        square_carry;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -208,9 +285,8 @@ module coef_collect (
     end
 
     always_ff @(posedge clk) begin
-        square_high  <= $signed(coef_value[15:8]) * $signed(coef_value[15:8]);
-        square_cross <= $signed(coef_value[15:8]) * $signed({1'b0, coef_value[7:0]});
-        square_low   <= coef_value[7:0] * coef_value[7:0];
+        square_sum   <= square_level4.sum;
+        square_carry <= square_level4.carry;
         square_imag  <= coef_imag;
         square_used  <= coef_used;
         square_index <= {coef_layer, coef_slot};
@@ -235,7 +311,7 @@ module coef_collect (
     end
 
     always_ff @(posedge clk) begin
-        power_value    <= 31'({square_high, 16'd0} + {{5{square_cross[16]}}, square_cross, 9'd0} + {16'd0, square_low});
+        power_value    <= square_sum + square_carry;
         power_previous <= power_value;
         power_imag     <= square_imag;
         power_used     <= square_used;
@@ -246,19 +322,24 @@ module coef_collect (
     // Wideband powers
     // ------------------------------------------------------------------------
 
-    // A coefficient returns to its accumulator once a pass, so the read and
-    // the add take one stage each.
+    // A coefficient returns to its accumulator once a pass, at least 32
+    // cycles apart, so the read, the add and the write take one stage each.
     logic        update_valid;
     logic [3:0]  update_index;
     logic [31:0] update_pair;
     logic [36:0] update_base;
+    logic        total_valid;
+    logic [3:0]  total_index;
+    logic [36:0] total;
     logic [36:0] wideband [16];
 
     always_ff @(posedge clk) begin
         if (reset) begin
             update_valid <= 1'b0;
+            total_valid  <= 1'b0;
         end else begin
             update_valid <= power_valid && power_imag && power_used;
+            total_valid  <= update_valid;
         end
     end
 
@@ -266,14 +347,16 @@ module coef_collect (
         update_index <= power_index;
         update_pair  <= 32'(power_previous) + 32'(power_value);
         update_base  <= wideband[power_index];
+        total_index  <= update_index;
+        total        <= update_base + 37'(update_pair);
     end
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < 16; index++) begin
             if (reset || power_first) begin
                 wideband[index] <= '0;
-            end else if (update_valid && update_index == 4'(index)) begin
-                wideband[index] <= update_base + 37'(update_pair);
+            end else if (total_valid && total_index == 4'(index)) begin
+                wideband[index] <= total;
             end
         end
     end

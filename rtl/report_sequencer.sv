@@ -90,7 +90,7 @@ module report_sequencer #(
     // Pipeline depths of the other engine units
     localparam int LANE_DEPTH     = 10;    // read request to accumulator
     localparam int SELECT_DEPTH   = 9;     // last beam power to sel_*
-    localparam int COLLECT_DEPTH  = 7;     // last projection to wideband power
+    localparam int COLLECT_DEPTH  = 8;     // last projection to wideband power
 
     localparam int BEAM_FIRST     = 3;
     localparam int BEAM_LAST      = BEAM_FIRST + BEAM_CYCLES - 1;

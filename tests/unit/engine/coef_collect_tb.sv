@@ -80,7 +80,7 @@ module coef_collect_tb #(
                 shift(1'b0, 1'b1, {$urandom, $urandom});
             end
         end
-        for (int count = 0; count < 8; count++) begin
+        for (int count = 0; count < 12; count++) begin
             shift(1'b0, 1'b0, {$urandom, $urandom});
         end
 

@@ -14,7 +14,7 @@ module report_sequencer_tb #(
     // Pipeline depths of the other engine units, from the read request
     localparam int LANE_DEPTH    = 10;
     localparam int SELECT_DEPTH  = 9;
-    localparam int COLLECT_DEPTH = 7;
+    localparam int COLLECT_DEPTH = 8;
 
     logic clk = 1'b0;
     logic reset = 1'b1;
