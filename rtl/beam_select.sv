@@ -50,6 +50,20 @@ module beam_select (
         input_power <= chain_value;
     end
 
+    // Local copy of L, which is stable through the report
+    logic beams_three;
+    logic beams_four;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            beams_three <= 1'b0;
+            beams_four  <= 1'b0;
+        end else begin
+            beams_three <= cfg_beams >= 3'd3;
+            beams_four  <= cfg_beams == 3'd4;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Sorted list of the four strongest beams
     // ------------------------------------------------------------------------
@@ -188,11 +202,37 @@ module beam_select (
         end
     end
 
-    logic               sum_valid;
-    logic [3:0]         sum_group;
-    logic signed [39:0] sum_strong;
-    logic signed [39:0] sum_weak;
-    logic [4:0]         sum_beam [4];
+    // The chosen powers are reduced to a sum and a carry word, and the
+    // metric is their sum one stage later.
+    typedef struct packed {
+        logic [39:0] sum;
+        logic [39:0] carry;
+    } redundant_t;
+
+    function automatic redundant_t add3(input logic [39:0] first, input logic [39:0] second,
+                                        input logic [39:0] third);
+        add3.sum   = first ^ second ^ third;
+        add3.carry = ((first & second) | (first & third) | (second & third)) << 1;
+    endfunction
+
+    // Beams past L sort behind every real beam and read as zero
+    logic [39:0] chosen_third;
+    logic [39:0] chosen_fourth;
+    redundant_t  partial;
+    redundant_t  reduced;
+
+    always_comb begin
+        chosen_third  = slot_power[2] & {40{beams_three}};
+        chosen_fourth = slot_power[3] & {40{beams_four}};
+        partial       = add3(slot_power[0], slot_power[1], chosen_third);
+        reduced       = add3(partial.sum, partial.carry, chosen_fourth);
+    end
+
+    logic        sum_valid;
+    logic [3:0]  sum_group;
+    logic [39:0] sum_word;
+    logic [39:0] carry_word;
+    logic [4:0]  sum_beam [4];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -202,14 +242,14 @@ module beam_select (
         end
     end
 
-    // Beams past L sort behind every real beam and read as zero
     always_ff @(posedge clk) begin
-        sum_group  <= group_index;
-        sum_strong <= slot_power[0] + slot_power[1];
-        sum_weak   <= (cfg_beams >= 3'd3 ? slot_power[2] : 40'sd0) + (cfg_beams == 3'd4 ? slot_power[3] : 40'sd0);
-        for (int slot = 0; slot < 4; slot++) begin
-            sum_beam[slot] <= 3'(slot) < cfg_beams ? {1'b0, slot_beam[slot]} : 5'd16;
-        end
+        sum_group   <= group_index;
+        sum_word    <= reduced.sum;
+        carry_word  <= reduced.carry;
+        sum_beam[0] <= {1'b0, slot_beam[0]};
+        sum_beam[1] <= {1'b0, slot_beam[1]};
+        sum_beam[2] <= beams_three ? {1'b0, slot_beam[2]} : 5'd16;
+        sum_beam[3] <= beams_four ? {1'b0, slot_beam[3]} : 5'd16;
     end
 
     logic               metric_valid;
@@ -227,7 +267,7 @@ module beam_select (
 
     always_ff @(posedge clk) begin
         metric_group <= sum_group;
-        metric       <= sum_strong + sum_weak;
+        metric       <= sum_word + carry_word;
         metric_beam  <= sum_beam;
     end
 
