@@ -12,23 +12,33 @@ FUNC_SDC    := constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VIEWER      ?= openroad -no_init -exit
+GDS_WRITER  ?= klayout -zz -r flow/gds.py
+
+VIEWS         := $(BUILD)/views
+VIEW_FILES    := $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
 
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 HOOKS         := $(LAYOUT_HOOKS)
 
-export BUILD DESIGN_TOP FUNC_SDC SHIFT_SDC RTL_FILES SYNTH_DIR SYNTH_NETLIST HOOKS THREADS
+export BUILD VIEWS DESIGN_TOP FUNC_SDC SHIFT_SDC RTL_FILES SYNTH_DIR SYNTH_NETLIST HOOKS THREADS
 
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $(FUNC_SDC) \
                   $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
-.PHONY: synth floorplan pdn scan place picture flow-check FORCE
+.PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
+        vt-check equivalence scan-check FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
 scan:      $(BUILD)/scan.odb
 place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+finish:    $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
+views:     $(VIEW_FILES)
 picture:   $(BUILD)/place.png
 
 # ----------------------------------------------------------------------------
@@ -58,6 +68,18 @@ $(BUILD)/sums/scan.sum: $(BUILD)/pdn.odb FORCE
 $(BUILD)/sums/place.sum: $(BUILD)/scan.odb FORCE
 	$(call content_sum,$@,$(BUILD)/scan.def flow/place.tcl $(LAYOUT_SCRIPTS))
 
+$(BUILD)/sums/cts.sum: $(BUILD)/place.odb FORCE
+	$(call content_sum,$@,$(BUILD)/place.def flow/cts.tcl $(LAYOUT_SCRIPTS))
+
+$(BUILD)/sums/route.sum: $(BUILD)/cts.odb FORCE
+	$(call content_sum,$@,$(BUILD)/cts.def flow/route.tcl $(LAYOUT_SCRIPTS))
+
+$(BUILD)/sums/finish.sum: $(BUILD)/route.odb FORCE
+	$(call content_sum,$@,$(BUILD)/route.def flow/finish.tcl $(LAYOUT_SCRIPTS))
+
+$(BUILD)/sums/gds.sum: $(BUILD)/final.odb FORCE
+	$(call content_sum,$@,$(BUILD)/final.def flow/gds.py flow/kit.mk)
+
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -74,14 +96,111 @@ $(BUILD)/%.odb: $(BUILD)/sums/%.sum
 	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/$*.log flow/$*.tcl > /dev/null \
 	    || (tail -30 $(BUILD)/logs/$*.log; exit 1)
 
+# The finish stage saves the final database, its netlist and parasitics.
+$(BUILD)/final.odb: $(BUILD)/sums/finish.sum
+	@mkdir -p $(BUILD)/logs
+	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/finish.log flow/finish.tcl > /dev/null \
+	    || (tail -30 $(BUILD)/logs/finish.log; exit 1)
+
+$(BUILD)/final.gds: $(BUILD)/sums/gds.sum
+	$(GDS_WRITER) -rd def_file=$(BUILD)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
+	    -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd cells="$(CELL_GDS)" > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+	@grep '^gds:' $(BUILD)/logs/gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_TOP).v: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.v $@
+
+$(VIEWS)/$(DESIGN_TOP).spef: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.spef $@
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=lef $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_lef.log flow/views.tcl > /dev/null
+
+# Timing models come from the functional constraints without the driving
+# cell of the inputs.
+$(BUILD)/view_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/view_func.sdc flow/views.tcl
+	VIEW=liberty CORNER=$* VIEW_SDC=$(BUILD)/view_func.sdc \
+	    $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null
+
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/final.odb flow/views.tcl constraints/%.sdc
+	VIEW=sdc MODE=$* $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null
+
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place.def IMAGE=$@ $(VIEWER) flow/picture.tcl
+
+# The picture of the README, cut to a few colours to stay small
+doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=$(BUILD)/final.png ROUTED=1 \
+	    RESOLUTION=0.3 $(VIEWER) flow/picture.tcl
+	convert $(BUILD)/final.png -colors 48 $@
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
+vt-check: $(BUILD)/final.odb
+	@DEF=$(BUILD)/final.def $(VIEWER) flow/checks/vt_mix.tcl > $(BUILD)/reports/vt_mix.txt 2>&1; \
+	    status=$$?; grep -E '^(FAIL|SLVT|LVT|RVT|vt mix)' $(BUILD)/reports/vt_mix.txt; exit $$status
+
 flow-check: $(BUILD)/place.odb
 	@DEF=$(BUILD)/place.def $(VIEWER) flow/checks/floorplan_check.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \
 	    status=$$?; grep -E '^(FAIL|chain|utilization|floorplan check)' $(BUILD)/reports/floorplan_check.txt; \
 	    exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The last netlist of the flow is proved against the RTL with scan held off.
+EQUIVALENCE_NETLIST       ?= $(BUILD)/route.v
+EQUIVALENCE_CLOCKS        := core_clk axi_clk
+EQUIVALENCE_RESETS        := core_rst_n: 0, axi_rst_n: 0
+EQUIVALENCE_RESET_CYCLES  := 8
+EQUIVALENCE_REMOVED_PORTS := scan_out
+EQUIVALENCE_BUDGET_S      := 1800
+export EQUIVALENCE_CLOCKS EQUIVALENCE_RESETS EQUIVALENCE_RESET_CYCLES \
+       EQUIVALENCE_REMOVED_PORTS EQUIVALENCE_BUDGET_S
+
+equivalence: $(BUILD)/route.odb
+	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/equivalence
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# Cell models are made from the kit's Liberty, which gives each flop a
+# clocked process, so the zero-delay clock tree cannot race the data.
+SCAN_SIM     := $(BUILD)/scan_shift
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_MODELS  := flow/checks/clock_gate_cell.sv \
+                $(foreach macro,$(MACROS),tb/models/$(macro).sv)
+
+$(SCAN_SIM)/cells.v: flow/kit.mk
+	@mkdir -p $(SCAN_SIM)/lib
+	for lib in $(SS_LIB_FILES); do zcat -f $$lib > $(SCAN_SIM)/lib/$$(basename $$lib .gz); done
+	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_SIM)/lib/*.lib; write_verilog -noattr $@"
+
+scan-check: $(SCAN_SIM)/cells.v $(SCAN_NETLIST)
+	sed -E 's/\bICGx[0-9A-Za-z]+_ASAP7_75t_[A-Z]+\b/clock_gate_cell/' $(SCAN_NETLIST) > $(SCAN_SIM)/netlist.v
+	printf '%s\n' $(SCAN_SIM)/cells.v $(SCAN_MODELS) $(SCAN_SIM)/netlist.v \
+	    flow/checks/scan_shift_tb.sv > $(SCAN_SIM)/files.f
+	$(call GATE_SIMULATION,scan_shift_tb,$(SCAN_SIM)/files.f) \
+	    $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$3}' $(BUILD)/reports/scan_chains.txt) \
+	    > $(SCAN_SIM)/sim.log 2>&1; status=$$?; grep '^scan:' $(SCAN_SIM)/sim.log; \
+	    [ $$status -eq 0 ] && grep -q 'every chain delivered' $(SCAN_SIM)/sim.log

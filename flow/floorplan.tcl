@@ -117,15 +117,15 @@ set x [expr {$core_x0 + $west_strip}]
 foreach {west east} $stacks {
     foreach stack [list $west $east] orient {MY R0} {
         set width  0.0
-        set height 0.0
+        set height [expr {([llength $stack] - 1) * $stack_gap}]
         foreach inst $stack {
             set master [$inst getMaster]
             set width  [expr {max($width, double([$master getWidth]) / $dbu)}]
             set height [expr {$height + double([$master getHeight]) / $dbu}]
         }
-        set y [expr {$core_y0 + ($core_h + $height) / 2.0}]
+        set y [expr {$core_y0 + ($core_h + $height) / 2.0 + $stack_gap}]
         foreach inst $stack {
-            set y [expr {$y - double([[$inst getMaster] getHeight]) / $dbu}]
+            set y [expr {$y - $stack_gap - double([[$inst getMaster] getHeight]) / $dbu}]
             place_macro -macro_name [$inst getName] -orientation $orient \
                 -location [list [snap $x $macro_grid_x] [snap $y $macro_grid_y]]
         }

@@ -35,6 +35,14 @@ CELL_LEFS  := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
 MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The banks have no layout in the kit and stay black boxes in the GDS.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# ----------------------------------------------------------------------------
 # Cells kept out
 # ----------------------------------------------------------------------------
 

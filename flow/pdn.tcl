@@ -31,10 +31,12 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
+# M5 and M6 stay inside the core, clear of the pins on the die edges. The
+# layers above reach the boundary.
 foreach layer {M5 M6 M7 M8 M9} {
     lassign [set [string tolower $layer]_strap] width pitch offset
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset \
-        -extend_to_boundary
+    set extent [expr {$layer in {M5 M6} ? {} : {-extend_to_boundary}}]
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$extent
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

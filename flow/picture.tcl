@@ -9,11 +9,18 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
-# Cells and macros, without wires
+# A placed layout shows cells and macros alone. A routed one shows the
+# signal and clock wires on M2 to M7 over them, without fill and power.
+if {[info exists ::env(ROUTED)]} {
+    set hidden {Layers/M1 Layers/M8 Layers/M9 Nets/Power Nets/Ground "Instances/Physical/Fill cell"}
+} else {
+    set hidden {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7
+                Layers/M8 Layers/M9 Nets/Signal Nets/Clock}
+}
 set options {}
-foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7
-                 Layers/M8 Layers/M9 Nets/Signal Nets/Clock} {
+foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 
-save_image -resolution 0.25 {*}$options $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $::env(IMAGE)
