@@ -35,10 +35,17 @@ set height [um [$die dy]]
 if {abs($width / $height - $aspect_ratio) > 0.001} {
     fail [format "outline %.3f x %.3f um is not %.1f:1" $width $height $aspect_ratio]
 }
+if {$width <= $height} {
+    fail "west and east are not the short edges"
+}
 
+# Fillers are no cells of the design, so a filled layout reads as placed.
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+        continue
+    }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization_now [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
@@ -180,10 +187,14 @@ foreach bterm [$block getBTerms] {
     if {!$on} {
         fail "pin $name is not on the $edge edge"
     }
+    set layer [expr {$edge in {west east} ? $pin_layer_side : $pin_layer_top}]
     foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
             if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
                 fail "pin $name above $top_layer"
+            }
+            if {[[$shape getTechLayer] getName] ne $layer} {
+                fail "pin $name on [[$shape getTechLayer] getName], not on $layer of the $edge edge"
             }
         }
     }
