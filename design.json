@@ -50,6 +50,7 @@
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
+      "tb/csi_reference.sv",
       "tb/csi_engine_tb.sv"
     ],
     "inc": [],
@@ -58,7 +59,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=corners",
+      "+test=streams",
+      "+test=start_rules",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/specification.rst",
