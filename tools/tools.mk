@@ -1,6 +1,6 @@
 # ============================================================================
 # tools.mk
-# Command lines of synthesis and layout
+# Command lines of the synthesis, layout, proof and simulation tools
 # ============================================================================
 
 THREADS ?= 8
@@ -18,3 +18,10 @@ LAYOUT_HOOKS   = tools/hooks
 # Four-state simulation, as a template for the unit test scripts
 SIMULATOR       = poppy sim -f {files} --top {top} --seed {seed} {args}
 SIMULATOR_LANES = poppy sim -f {files} --top {top} -G LANES={lanes} --seed {seed} {args}
+
+# Equivalence of a layout netlist with the RTL
+EQUIVALENCE         = tools/equivalence.sh
+EQUIVALENCE_VERSION = eqcheck --version
+
+# Gate-level simulation of a netlist: $(call GATE_SIMULATION,top,file list)
+GATE_SIMULATION = poppy sim -nospecify --threads $(THREADS) --top $(1) -f $(2)
