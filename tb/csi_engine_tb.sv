@@ -5,6 +5,9 @@
 
 module csi_engine_tb;
 
+    timeunit 1ns;
+    timeprecision 1ps;
+
     import csi_reference::*;
 
     // ========================================================================
@@ -139,6 +142,7 @@ module csi_engine_tb;
     bit          checks_armed = 0;
     int          lanes = 16;
     longint      report_latency = 3000;
+    longint      core_edge = 0;
 
     function automatic void report_error(input string message);
         error_count++;
@@ -158,7 +162,6 @@ module csi_engine_tb;
     // two clocks have no delta-cycle skew at the aligned edges.
     real    period_ns = 0.678168;
     longint half_period_ps = 339;
-    longint core_edge = 0;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.678168;
@@ -307,13 +310,17 @@ module csi_engine_tb;
     logic [1023:0] case_frame [MAX_CASES];
     int            case_count = 0;
 
+    function automatic bit blank_character(input byte character);
+        return character == 8'h20 || character == 8'h09 || character == 8'h0A || character == 8'h0D || character == 8'h00;
+    endfunction
+
     function automatic string trim_line(input string text);
         int first;
         int last;
         first = 0;
         last = text.len() - 1;
-        while (first <= last && (text[first] == " " || text[first] == "\t")) first++;
-        while (last >= first && (text[last] == "\n" || text[last] == "\r" || text[last] == " " || text[last] == "\t")) last--;
+        while (first <= last && blank_character(text.getc(first))) first++;
+        while (last >= first && blank_character(text.getc(last))) last--;
         if (last < first) return "";
         return text.substr(first, last);
     endfunction
@@ -1054,7 +1061,25 @@ module csi_engine_tb;
         resets = axi_reset_count;
 
         // Address and data channels
+        @(negedge core_clk);
         forever begin
+            if (!address_done && !s_axi_awvalid) begin
+                if (address_delay == 0) begin
+                    s_axi_awvalid = 1'b1;
+                    s_axi_awaddr = address;
+                end else begin
+                    address_delay--;
+                end
+            end
+            if (!data_done && !s_axi_wvalid) begin
+                if (data_delay == 0) begin
+                    s_axi_wvalid = 1'b1;
+                    s_axi_wdata = data;
+                    s_axi_wstrb = strobe;
+                end else begin
+                    data_delay--;
+                end
+            end
             @(posedge axi_clk);
             if (address_done && s_axi_awready === 1'b1 && !axi_reset_window()) report_error("AWREADY high while a write address is held");
             if (data_done && s_axi_wready === 1'b1 && !axi_reset_window()) report_error("WREADY high while write data is held");
@@ -1081,23 +1106,6 @@ module csi_engine_tb;
                 s_axi_wvalid = 1'b0;
                 lost = 1;
                 break;
-            end
-            if (!address_done && !s_axi_awvalid) begin
-                if (address_delay == 0) begin
-                    s_axi_awvalid = 1'b1;
-                    s_axi_awaddr = address;
-                end else begin
-                    address_delay--;
-                end
-            end
-            if (!data_done && !s_axi_wvalid) begin
-                if (data_delay == 0) begin
-                    s_axi_wvalid = 1'b1;
-                    s_axi_wdata = data;
-                    s_axi_wstrb = strobe;
-                end else begin
-                    data_delay--;
-                end
             end
         end
 
@@ -1205,7 +1213,16 @@ module csi_engine_tb;
         response = 2'bxx;
         accept_edge = -1;
 
+        @(negedge core_clk);
         forever begin
+            if (!s_axi_arvalid) begin
+                if (delay == 0) begin
+                    s_axi_arvalid = 1'b1;
+                    s_axi_araddr = address;
+                end else begin
+                    delay--;
+                end
+            end
             @(posedge axi_clk);
             if (s_axi_arvalid && s_axi_arready === 1'b1) begin
                 accept_edge = core_edge;
@@ -1219,14 +1236,6 @@ module csi_engine_tb;
                 report_error("ARREADY low with no read response waiting");
             end
             @(negedge core_clk);
-            if (!s_axi_arvalid) begin
-                if (delay == 0) begin
-                    s_axi_arvalid = 1'b1;
-                    s_axi_araddr = address;
-                end else begin
-                    delay--;
-                end
-            end
         end
 
         reads_outstanding++;
@@ -1630,12 +1639,13 @@ module csi_engine_tb;
         return (edge_index % 2 == 0) ? edge_index : edge_index + 1;
     endfunction
 
-    // A write started at axi edge W - 4 is taken at W when the adapter is idle
+    // A request posted at rising edge W - 2 is driven at the next falling edge
+    // and taken at W when the adapter is idle
     task automatic write_at(input longint target, input logic [11:0] address, input logic [31:0] data,
                             output longint accept_edge);
         logic [1:0] response;
         bit         lost;
-        wait_for_edge(target - 4);
+        wait_for_edge(target - 2);
         axi_write(address, data, 4'hF, response, accept_edge, lost);
         if (accept_edge != target) report_error($sformatf("write meant for edge %0d taken at %0d", target, accept_edge));
     endtask
@@ -1644,7 +1654,7 @@ module csi_engine_tb;
         logic [1:0] response;
         longint     accept_edge;
         bit         lost;
-        wait_for_edge(target - 4);
+        wait_for_edge(target - 2);
         axi_read(address, data, response, accept_edge, lost);
         if (accept_edge != target) report_error($sformatf("read meant for edge %0d taken at %0d", target, accept_edge));
     endtask
@@ -2063,11 +2073,14 @@ module csi_engine_tb;
         wait_reports_done();
         clear_all_flags();
 
-        // New sets for a locked buffer during a report
+        // New sets for locked buffers during a report. The second covariance
+        // set would replace the locked buffer if the lock were ignored.
         load_case(first, 2);
         write_register(ADDR_CONFIG, case_config_on(first, 2));
         start_expecting(1, "report on locked buffers");
         wait_core_edges(200);
+        send_good_set(make_dataset(0, 20000), 0, 3'd2);
+        send_good_set(make_dataset(0, 20000), 1, 3'd2);
         load_case(second, 2);
         read_and_check(ADDR_COV_BUFFERS);
         read_and_check(ADDR_EIG_BUFFERS);
@@ -2095,7 +2108,7 @@ module csi_engine_tb;
             fork
                 begin
                     bit accepted;
-                    wait_for_edge(accept_edge - 4);
+                    wait_for_edge(accept_edge - 2);
                     start_report(accepted, accept_edge);
                 end
                 begin
@@ -2275,7 +2288,7 @@ module csi_engine_tb;
                 begin
                     while (core_rst_n) @(negedge core_clk);
                     accept_edge = axi_edge_at_or_after(core_release_edge + offset);
-                    wait_for_edge(accept_edge - 4);
+                    wait_for_edge(accept_edge - 2);
                     start_report(accepted, accept_edge);
                 end
             join
