@@ -135,6 +135,10 @@ module csi_engine_tb;
     // Run options and errors
     // ========================================================================
 
+    // Loops are marked unroll_disable, because Verilator would otherwise
+    // expand them, with every task that they call, into one function too
+    // large to compile.
+
     string       test_name = "workload";
     int          seed = 1;
     string       skip_reset = "";
@@ -631,7 +635,6 @@ module csi_engine_tb;
     int          eig_lock_slot = 0;
     bit          report_running = 0;
     longint      report_end_edge = 0;
-    int          report_carrier = 0;
 
     bit          set_open = 0;
     bit          set_discard = 0;
@@ -651,7 +654,6 @@ module csi_engine_tb;
     longint      start_write_edge = 0;
     logic [31:0] start_config = '0;
     bit          start_accepted = 0;
-    bit          start_taken = 0;
     int          start_decisions = 0;
     longint      read_accept_edge = -1;
     logic [11:0] read_accept_address = '0;
@@ -737,7 +739,6 @@ module csi_engine_tb;
         end else begin
             start_accepted = model_accepts;
         end
-        start_taken = 0;
         if (!start_accepted) begin
             set_flag(FLAG_START_IGNORED);
             return;
@@ -745,8 +746,6 @@ module csi_engine_tb;
         pending_model = 1;
         pending_event_edge = core_edge;
         if (core_reset) return;
-
-        start_taken = 1;
         carrier = start_config[2:0];
         cov_found = cov_valid[carrier][cov_latest[carrier]];
         cov_set = cov_found ? cov_content[carrier][cov_latest[carrier]] : 0;
@@ -771,7 +770,6 @@ module csi_engine_tb;
         expect_accept_queue.push_back(start_write_edge);
         report_running = 1;
         report_end_edge = start_write_edge + report_latency;
-        report_carrier = carrier;
         busy_event_edge = core_edge;
         if (!cov_found) set_flag(FLAG_NO_COV);
         if (!eig_found) set_flag(FLAG_NO_EIG);
@@ -872,7 +870,6 @@ module csi_engine_tb;
     int            reports_flushed = 0;
     longint        latency_seen = -1;
     bit            latency_varies = 0;
-    bit            frame_mismatch = 0;
 
     function automatic void report_done();
         if (axi_reset_window()) begin
@@ -893,7 +890,6 @@ module csi_engine_tb;
             if (rpt_valid === 1'b1) begin
                 if (frame_word == 0) begin
                     frame_abortable = 0;
-                    frame_mismatch = 0;
                     if (expect_frame_queue.size() == 0) begin
                         report_error("report started with none expected");
                         frame_expected = 0;
@@ -911,7 +907,6 @@ module csi_engine_tb;
                 if (frame_expected && rpt_data !== frame_words[64 * frame_word +: 64]) begin
                     report_error($sformatf("report word %0d is %h, expected %h", frame_word, rpt_data,
                                            frame_words[64 * frame_word +: 64]));
-                    frame_mismatch = 1;
                 end
                 if (rpt_last !== (frame_word == 15)) report_error($sformatf("rpt_last is %b at word %0d", rpt_last, frame_word));
                 frame_word++;
@@ -1442,11 +1437,8 @@ module csi_engine_tb;
     // ========================================================================
     // West stream driver
     // ========================================================================
-
-    bit     west_abort_on_reset = 1;
     int     west_present_edge = -1;
     longint west_first_edge = 0;
-    bit     rate_checks = 1;
 
     task automatic stream_set(input int dataset, input bit kind, input logic [2:0] carrier, input int fault,
                               input int fault_beat, input int idle_percent, output bit aborted);
@@ -1505,7 +1497,7 @@ module csi_engine_tb;
                 end
                 @(negedge core_clk);
                 if (taken) break;
-                if (west_abort_on_reset && core_reset_count != resets) begin
+                if (core_reset_count != resets) begin
                     aborted = 1;
                     break;
                 end
@@ -1517,7 +1509,7 @@ module csi_engine_tb;
         west_first_edge = first_edge;
 
         // Guaranteed rates
-        if (rate_checks && !aborted && fault == FAULT_NONE && idle_percent == 0 && core_reset_count == resets) begin
+        if (!aborted && fault == FAULT_NONE && idle_percent == 0 && core_reset_count == resets) begin
             allowed = kind ? EIG_BEATS + 8 : COV_BEATS * (report_seen ? 4 : 2) + 8;
             if (last_edge - first_edge > allowed) begin
                 report_error($sformatf("%s set took %0d cycles, at most %0d allowed", kind ? "eigenvector" : "covariance",
@@ -2544,8 +2536,9 @@ module csi_engine_tb;
         wait_reports_done();
         read_all_registers();
         if (expect_frame_queue.size() != 0) report_error("expected reports never came");
-        $display("%0d reports checked (%0d valid), %0d cut by a core reset, %0d sets stored, %0d dropped",
-                 reports_checked, reports_valid, reports_aborted, sets_completed, stream_errors);
+        $display("%0d reports checked (%0d valid), %0d cut by a core reset, %0d ended by one before they began",
+                 reports_checked, reports_valid, reports_aborted, reports_flushed);
+        $display("%0d sets stored, %0d dropped", sets_completed, stream_errors);
         if (error_count == 0) $display("BENCH PASS");
         else $display("BENCH FAIL");
         $finish;

@@ -5,6 +5,8 @@
 
 package csi_reference;
 
+    // The functions are kept whole and their loops rolled, because Verilator
+    // would otherwise expand the beam search at every call.
     localparam int COV_ENTRIES = 136;
     localparam int EIG_ENTRIES = 1216;
     localparam int SUBBANDS    = 19;
