@@ -982,6 +982,7 @@ module csi_engine_tb;
     // ========================================================================
 
     bit     axi_random_delays = 0;
+    int     write_data_lag = 0;
     int     writes_outstanding = 0;
     int     reads_outstanding = 0;
     longint write_done_edge = -1;
@@ -1045,7 +1046,7 @@ module csi_engine_tb;
         int     resets;
 
         address_delay = axi_delay();
-        data_delay = axi_delay();
+        data_delay = axi_delay() + write_data_lag;
         address_done = 0;
         data_done = 0;
         address_edge = 0;
@@ -1714,7 +1715,7 @@ module csi_engine_tb;
         bit          read_lost;
         int          dataset;
         bit          aborted;
-        logic [11:0] unmapped [10];
+        logic [11:0] unmapped [16];
 
         // Reset values
         expect_register(ADDR_ID, 32'hFFFF_FFFF, {16'd0, 8'(lanes), 8'h01}, "ID");
@@ -1762,13 +1763,17 @@ module csi_engine_tb;
         write_register(ADDR_IRQ_ENABLE, 32'h0);
         write_register(ADDR_CONFIG, 32'h0);
 
-        // Unmapped and misaligned addresses, including CTRL + 1 with START data
-        unmapped = '{12'h01C, 12'h020, 12'h100, 12'hFFC, 12'h800, 12'h005, 12'h009, 12'h00D, 12'h012, 12'h003};
+        // Unmapped and misaligned addresses, some with the address ahead of
+        // the data. Each high address bit aliases a register if it is lost.
+        unmapped = '{12'h01C, 12'h020, 12'h100, 12'hFFC, 12'h800, 12'h005, 12'h009, 12'h00D, 12'h012, 12'h003,
+                     12'h104, 12'h208, 12'h40C, 12'h810, 12'h108, 12'h20C};
         /*verilator unroll_disable*/
-        for (int index = 0; index < 10; index++) begin
+        for (int index = 0; index < 16; index++) begin
+            write_data_lag = (index >= 10) ? 2 : 0;
             axi_write(unmapped[index], 32'hFFFF_FFFF, 4'hF, write_response, write_edge, write_lost);
             axi_read(unmapped[index], data, read_response, read_edge, read_lost);
         end
+        write_data_lag = 0;
         settle();
         read_all_registers();
         expect_register(ADDR_CONFIG, 32'hFFFF_FFFF, 32'd0, "CONFIG after unmapped writes");
