@@ -27,6 +27,12 @@ set_case_analysis 1 [get_ports scan_en]
 # synchronizer and the tester controls the reset directly.
 set_case_analysis 1 [get_ports test_mode]
 
+# Mode shift holds both resets released, as the tester does while it
+# shifts. A reset pulse belongs to capture, which is not timed as a mode of
+# its own, so the removal checks of the synchronizers' asynchronous flops and
+# the bypass from the pins are left out here.
+set_case_analysis 1 [get_ports {core_rst_n axi_rst_n}]
+
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
