@@ -9,10 +9,14 @@ design = "design.json"
 # The clocks share one source with rising edges aligned.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The flow's build folder; another one is named with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$build/synth/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -59,6 +63,31 @@ scheme = "reset"
 from   = ["core_rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "each reset pin asserts its reset_sync at once and is released through two flops of its own clock"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Bit 0 of BRESP and RRESP is 0 for OKAY and for SLVERR, the only responses.
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (2'b00) or SLVERR (2'b10) alone, so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[3]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[14]",
+          "s_axi_wdata[15]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+          "s_axi_wdata[2*]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable register has a field in these bits, which the register map reserves; writes to them are ignored"
+
+# Synthesis drops or joins quantizer registers that are constant or equal
+# from reset on, which the register comparison cannot follow. The routed
+# netlist is proved equal to the RTL as a whole by the flow's equivalence
+# check, and every output of the block is proved here.
+[[retimed]]
+registers = ["u_quant.*"]
+reason    = "synthesis merges the quantizer's constant and equal pipeline registers; the flow's equivalence check proves the routed netlist"
 
 # ----------------------------------------------------------------------------
 # Power
