@@ -9,13 +9,15 @@ SO_OUT := build/signoff
 
 include flow/Makefile
 
-.PHONY: test model units bench function early signoff-early clean-signoff
+.PHONY: test model units bench function early signoff-early clean-signoff signoff
 
 # ----------------------------------------------------------------------------
 # Test command of the repository (CI runs this)
 # ----------------------------------------------------------------------------
 
-TEST_STEPS := model units function place flow-check early
+# The flow runs at full size through detailed routing, and its routed
+# netlist is proved against the RTL.
+TEST_STEPS := model units function route flow-check route-check scan-check equivalence early
 
 test:
 	@passed=0; failed=0; \
@@ -52,3 +54,26 @@ function:
 
 early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def --out $(SO_OUT)/early
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks run on the final layout. One that fails while
+# signoff/pending lists it under its own name stands as an open item.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CHECKS := flow-check vt-check scan-check equivalence
+SIGNOFF_ARGS   ?=
+FINAL_NETLIST  := SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v
+
+signoff: views doc/layout.png
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "== make $$check"; \
+	    if $(MAKE) --no-print-directory $$check $(FINAL_NETLIST); then :; \
+	    elif grep -q "^$$check " signoff/pending; then echo "== $$check open, as signoff/pending lists"; \
+	    else failed=$$((failed + 1)); echo "== make $$check FAILED"; fi; \
+	done; \
+	signoff run $(CONFIG) -D build=$(BUILD) --out $(SO_OUT)/full $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	echo "signoff: $$failed failed"; \
+	[ $$failed -eq 0 ]

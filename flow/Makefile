@@ -27,7 +27,7 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $
                   $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
-        vt-check equivalence scan-check FORCE
+        route-check vt-check equivalence scan-check FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -154,6 +154,9 @@ doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
 # Checks
 # ----------------------------------------------------------------------------
 
+route-check: $(BUILD)/route.odb
+	python3 flow/checks/route_check.py $(BUILD)
+
 vt-check: $(BUILD)/final.odb
 	@DEF=$(BUILD)/final.def $(VIEWER) flow/checks/vt_mix.tcl > $(BUILD)/reports/vt_mix.txt 2>&1; \
 	    status=$$?; grep -E '^(FAIL|SLVT|LVT|RVT|vt mix)' $(BUILD)/reports/vt_mix.txt; exit $$status
@@ -187,7 +190,7 @@ equivalence: $(BUILD)/route.odb
 # Cell models are made from the kit's Liberty, which gives each flop a
 # clocked process, so the zero-delay clock tree cannot race the data.
 SCAN_SIM     := $(BUILD)/scan_shift
-SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_NETLIST ?= $(BUILD)/route.v
 SCAN_MODELS  := flow/checks/clock_gate_cell.sv \
                 $(foreach macro,$(MACROS),tb/models/$(macro).sv)
 
@@ -196,7 +199,7 @@ $(SCAN_SIM)/cells.v: flow/kit.mk
 	for lib in $(SS_LIB_FILES); do zcat -f $$lib > $(SCAN_SIM)/lib/$$(basename $$lib .gz); done
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_SIM)/lib/*.lib; write_verilog -noattr $@"
 
-scan-check: $(SCAN_SIM)/cells.v $(SCAN_NETLIST)
+scan-check: $(SCAN_SIM)/cells.v $(BUILD)/route.odb
 	sed -E 's/\bICGx[0-9A-Za-z]+_ASAP7_75t_[A-Z]+\b/clock_gate_cell/' $(SCAN_NETLIST) > $(SCAN_SIM)/netlist.v
 	printf '%s\n' $(SCAN_SIM)/cells.v $(SCAN_MODELS) $(SCAN_SIM)/netlist.v \
 	    flow/checks/scan_shift_tb.sv > $(SCAN_SIM)/files.f

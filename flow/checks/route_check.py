@@ -72,18 +72,34 @@ judge(figures["illegal_placement"], "placement", "*",
 # ----------------------------------------------------------------------------
 
 # The resets are asynchronous and bounded by a maximum delay, so they need
-# no input delay.
+# no input delay. Input ports that drive nothing are listed as unconstrained
+# endpoints too, and are left to sign-off's check of unread inputs.
 resets = {design["reset"]["port"]} | {reset["port"] for reset in design.get("more_resets") or []}
+inputs = set()
+header = (build / "route.v").read_text().split(";\n\n", 1)[0]
+for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", header, re.M):
+    high, low, port = match.groups()
+    if high is None:
+        inputs.add(port)
+    else:
+        inputs.update(f"{port}[{bit}]" for bit in range(int(low), int(high) + 1))
 
 section = None
 for line in (build / "reports" / "route_setup_check.txt").read_text().splitlines():
     heading = re.match(r"Warning: There (?:are|is) (\d+) (.*)\.", line)
+    item = line.strip()
     if heading:
         section = heading.group(2)
-        if "missing set_input_delay" not in section:
+        if "missing" not in section and "unconstrained" not in section:
             judge(True, "constrained", "*", f"{heading.group(1)} {section}")
-    elif section and "missing set_input_delay" in section and line.strip() not in resets:
-        judge(True, "constrained", "*", f"input {line.strip()} has no input delay")
+    elif not section or not item:
+        continue
+    elif "missing set_input_delay" in section:
+        judge(item not in resets, "constrained", "*", f"input {item} has no input delay")
+    elif "missing" in section:
+        judge(True, "constrained", "*", f"port {item}: {section}")
+    elif "unconstrained" in section:
+        judge(item not in inputs, "constrained", "*", f"unconstrained endpoint {item}")
 
 unmatched = [line for line in (build / "logs" / "route.log").read_text().splitlines()
              if re.search(r"WARNING STA-\d+\].* not found", line)]
