@@ -1,0 +1,42 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of the layout runs of csi_engine
+.. ===========================================================================
+
+=====================
+Runs of csi_engine
+=====================
+
+Each row is one run of the flow that decided something, in the order they
+were made. Its record (the first column) gives the commands, the failing
+paths or report lines, the diagnosis and the change that followed.
+
+Setup WNS and TNS are at SS in ps, hold WNS at FF in ps, from the last
+stage that the run reached: placement estimates before routing, extracted
+wires after it, and sign-off's own figures in its rows. Overflow is that of
+the last global route in tracks. DRC counts the detailed router's
+violations, and sign-off's DRC where it ran. Area is the core utilization
+by cells, taps and macros.
+
+The table lists every run.
+
+===== ================================ ============ ========= ========= ========= ======== ========= ======
+Rec   Run                              Stage        Setup WNS Setup TNS Hold WNS  Overflow DRC       Area
+===== ================================ ============ ========= ========= ========= ======== ========= ======
+R01   first synthesis, 83bec80         synthesis    (-233)    n/a       n/a       n/a      n/a       n/a
+R02   83bec80, quantizer of that hour  placement    -34.8     -9,100    n/a       n/a      n/a       66.9%
+R02   quantizer b29e63d                placement    0.0       0.0       n/a       n/a      n/a       n/a
+R02   0a86595                          placement    0.0       0.0       n/a       n/a      n/a       65.9%
+R03   bank gates moved up the tree     clock tree   -53.3     -10,876   0.0       n/a      n/a       67.2%
+R03   bank branch, ICGx1 gates         clock tree   -59.0     -22,835   0.0       n/a      n/a       67.2%
+R03   bank branch, ICGx4 gates         clock tree   -53.1     -15,480   0.0       n/a      n/a       67.2%
+R04   banks edge to edge               routing      -61.2     -15,983   0.0       0        38        67.2%
+R04   1 um seam, M5/M6 inside core     final        -32.3     -1,740    0.0       0        0         67.2%
+R05   0a86595                          final        0.0       0.0       0.0       0        0         66.9%
+R06   0a86595, whole sign-off          sign-off     +5.2      0.0       -57.5     0        0         66.9%
+R06   0a86595, shift resets held       sign-off     +5.2      0.0       +7.8      0        0         66.9%
+===== ================================ ============ ========= ========= ========= ======== ========= ======
+
+The synthesis row gives the estimate by which synthesis found core_clk out
+of reach. R06's first row has its hold figure from the removal check of
+mode shift, and its second row is the signed-off one.
