@@ -40,3 +40,8 @@ R06   0a86595, shift resets held       sign-off     +5.2      0.0       +7.8    
 The synthesis row gives the estimate by which synthesis found core_clk out
 of reach. R06's first row has its hold figure from the removal check of
 mode shift, and its second row is the signed-off one.
+
+``make test`` from an empty build folder (``BUILD=build/ci_test``, RTL
+0a86595) ran all nine steps, from the model tests through routing, the
+routed layout check, the scan shift check, the equivalence proof and the
+early sign-off run, and passed in 14 min 30 s on 8 threads.
