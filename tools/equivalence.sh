@@ -66,7 +66,7 @@ cp -r "$stages" "$inputs/stages"
 
 # Both clocks are listed, so the rule on pulses is off: glitches and clock
 # crossings are left to timing and sign-off. Scan is held off. Where the
-# reference holds an x (an index past the end of an array), any value of the
+# reference holds an x (its findings name x or undriven values), any value of the
 # netlist passes there.
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$inputs/findings.txt"; then
