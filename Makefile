@@ -50,7 +50,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SO_OUT)/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SO_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SO_OUT)/function
 
 early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def --out $(SO_OUT)/early

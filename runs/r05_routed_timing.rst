@@ -55,7 +55,9 @@ did the same on the routed netlist of the run above:
 
 The proof holds scan off, lists both clocks with the rule on clock pulses
 turned off, and lets an x of the reference take any value, because the
-reference reads past the end of an array in the packer. The cause of the
+reference writer reports x values in the RTL ("x Const" and "x Index" in its
+findings: case items without a default value and an index whose range is
+not proved). Which index that is was not traced. The cause of the
 earlier failures on the older RTL was not followed up, since that RTL is
 gone. The scan shift simulation delivered its pattern through all eight
 chains of the routed netlist (seven of 2,096 or 2,097 flops on core_clk,
