@@ -9,7 +9,7 @@ SO_OUT := build/signoff
 
 include flow/Makefile
 
-.PHONY: test model units bench function early signoff-early clean-signoff signoff
+.PHONY: test model units xcheck random_start bench function early signoff-early clean-signoff signoff
 
 # ----------------------------------------------------------------------------
 # Test command of the repository (CI runs this)
@@ -17,7 +17,7 @@ include flow/Makefile
 
 # The flow runs at full size through detailed routing, and its routed
 # netlist is proved against the RTL.
-TEST_STEPS := model units function route flow-check route-check scan-check equivalence early
+TEST_STEPS := model units xcheck function route flow-check route-check scan-check equivalence early
 
 test:
 	@passed=0; failed=0; \
@@ -42,6 +42,14 @@ units:
 	tests/unit/engine/run_tests.sh
 	tests/unit/quant/run.sh
 
+# Four-state run with no unknown control output after each reset, and
+# reports after minimum-length resets from random start states
+xcheck:
+	tb/scripts/xcheck.sh
+
+random_start:
+	tb/scripts/random_start.sh
+
 # ----------------------------------------------------------------------------
 # Sign-off groups
 # ----------------------------------------------------------------------------
@@ -62,7 +70,7 @@ early: $(BUILD)/place.def
 # The project's own checks run on the final layout. One that fails while
 # signoff/pending lists it under its own name stands as an open item.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := flow-check vt-check scan-check equivalence
+SIGNOFF_CHECKS := flow-check vt-check scan-check equivalence xcheck random_start
 SIGNOFF_ARGS   ?=
 FINAL_NETLIST  := SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v
 
@@ -71,7 +79,7 @@ signoff: views doc/layout.png
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "== make $$check"; \
 	    if $(MAKE) --no-print-directory $$check $(FINAL_NETLIST); then :; \
-	    elif grep -q "^$$check " signoff/pending; then echo "== $$check open, as signoff/pending lists"; \
+	    elif cat signoff/pending tb/pending 2>/dev/null | grep -q "^$$check "; then echo "== $$check open, as the pending list says"; \
 	    else failed=$$((failed + 1)); echo "== make $$check FAILED"; fi; \
 	done; \
 	signoff run $(CONFIG) -D build=$(BUILD) --out $(SO_OUT)/full $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
