@@ -59,6 +59,7 @@ module csi_engine #(
 
     logic core_reset_early;
     logic core_reset;
+    logic core_reset_async;
     logic axi_reset_early;
     logic axi_reset;
 
@@ -67,7 +68,8 @@ module csi_engine #(
         .rst_n       (core_rst_n),
         .test_mode   (test_mode),
         .reset_early (core_reset_early),
-        .reset       (core_reset)
+        .reset       (core_reset),
+        .reset_async (core_reset_async)
     );
 
     reset_sync u_axi_sync (
@@ -75,7 +77,8 @@ module csi_engine #(
         .rst_n       (axi_rst_n),
         .test_mode   (test_mode),
         .reset_early (axi_reset_early),
-        .reset       (axi_reset)
+        .reset       (axi_reset),
+        .reset_async ()
     );
 
     // =========================================================================
@@ -245,6 +248,7 @@ module csi_engine #(
     stream_ingest u_ingest (
         .clk                (core_clk),
         .reset              (core_reset),
+        .reset_async        (core_reset_async),
         .reset_early        (core_reset_early),
         .est_valid          (est_valid),
         .est_ready          (est_ready),
@@ -280,6 +284,7 @@ module csi_engine #(
     sram_256x64 u_cov [7:0] (
         .clk     (core_clk),
         .reset   (core_reset),
+        .reset_async (core_reset_async),
         .scan_en (scan_en),
         .rd_en   (cov_rd_en),
         .rd_addr (cov_rd_addr),
@@ -292,6 +297,7 @@ module csi_engine #(
     sram_256x128 u_eig [3:0] (
         .clk     (core_clk),
         .reset   (core_reset),
+        .reset_async (core_reset_async),
         .scan_en (scan_en),
         .rd_en   (eig_rd_en),
         .rd_addr (eig_rd_addr),
@@ -337,6 +343,7 @@ module csi_engine #(
     ) u_seq (
         .clk             (core_clk),
         .reset           (core_reset),
+        .reset_async     (core_reset_async),
         .start_take      (start_take),
         .start_config    (start_config),
         .cov_found       (cov_found),
@@ -543,6 +550,7 @@ module csi_engine #(
     sram_64x256 u_coef (
         .clk     (core_clk),
         .reset   (core_reset),
+        .reset_async (core_reset_async),
         .scan_en (scan_en),
         .rd_en   (coef_rd_en),
         .rd_addr (coef_rd_addr),
@@ -587,6 +595,7 @@ module csi_engine #(
     report_packer u_pack (
         .clk           (core_clk),
         .reset         (core_reset),
+        .reset_async   (core_reset_async),
         .cfg_carrier   (cfg_carrier),
         .cfg_beams     (cfg_beams),
         .cfg_rank2     (cfg_rank2),

@@ -6,6 +6,7 @@
 module report_packer (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_async,
 
     // Committed configuration
     input  logic [2:0]   cfg_carrier,
@@ -197,10 +198,10 @@ module report_packer (
         end
     end
 
-    frame_after_quant: assert property (@(posedge clk) disable iff (reset)
+    frame_after_quant: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_async !== 1'b0)
         frame_start |-> quant_finished);
 
-    results_before_frame: assert property (@(posedge clk) disable iff (reset)
+    results_before_frame: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_async !== 1'b0)
         (wide_valid || sub_valid) |-> !(|word_next));
 
 endmodule

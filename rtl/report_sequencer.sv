@@ -8,6 +8,7 @@ module report_sequencer #(
 ) (
     input  logic        clk,
     input  logic        reset,
+    input  logic        reset_async,
 
     // Start and configuration
     input  logic        start_take,
@@ -391,10 +392,10 @@ module report_sequencer #(
     // Checks
     // ------------------------------------------------------------------------
 
-    start_while_busy : assert property (@(posedge clk) disable iff (reset)
+    start_while_busy : assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_async !== 1'b0)
         start_take |-> !core_busy);
 
-    quant_late : assert property (@(posedge clk) disable iff (reset)
+    quant_late : assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_async !== 1'b0)
         frame_start |-> !gate_quant_en);
 
 endmodule

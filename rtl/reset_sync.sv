@@ -8,7 +8,8 @@ module reset_sync (
     input  logic rst_n,
     input  logic test_mode,
     output logic reset_early,
-    output logic reset
+    output logic reset,
+    output logic reset_async
 );
 
     logic first_qn;
@@ -36,6 +37,11 @@ module reset_sync (
 
     // Test mode bypass
     assign synchronized = test_mode ? ~rst_n : second_qn;
+
+    // The asynchronously asserted reset is read only by the assertions of
+    // other units, which must not judge the random power-up state of the
+    // edges before the registered reset takes effect.
+    assign reset_async = synchronized;
 
     // Registered outputs
     always_ff @(posedge clk) begin

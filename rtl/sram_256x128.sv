@@ -6,6 +6,7 @@
 module sram_256x128 (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_async,
     input  logic         scan_en,
     input  logic         rd_en,
     input  logic [7:0]   rd_addr,
@@ -72,6 +73,6 @@ module sram_256x128 (
         end
     end
 
-    read_write_exclusive: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(rd_en && wr_en));
+    read_write_exclusive: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_async !== 1'b0) !(rd_en && wr_en));
 
 endmodule

@@ -6,6 +6,7 @@
 module stream_ingest (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_async,
     input  logic         reset_early,
 
     // West stream
@@ -455,13 +456,13 @@ module stream_ingest (
         end
     end
 
-    queue_capacity: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    queue_capacity: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_async !== 1'b0)
         queue_push |-> !queue_valid[push_slot] && slot_load[push_slot]);
 
-    start_without_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    start_without_lock: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_async !== 1'b0)
         start_take |-> !cov_locked && !eig_locked);
 
-    no_write_on_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    no_write_on_read: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_async !== 1'b0)
         (cov_wr_en & cov_rd_en) == 8'd0);
 
 endmodule

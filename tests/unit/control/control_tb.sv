@@ -69,7 +69,8 @@ module control_tb;
         .rst_n       (core_rst_n),
         .test_mode   (test_mode),
         .reset_early (core_reset_early),
-        .reset       (core_reset)
+        .reset       (core_reset),
+        .reset_async ()
     );
 
     reset_sync u_axi_sync (
@@ -77,7 +78,8 @@ module control_tb;
         .rst_n       (axi_rst_n),
         .test_mode   (test_mode),
         .reset_early (axi_reset_early),
-        .reset       (axi_reset)
+        .reset       (axi_reset),
+        .reset_async ()
     );
 
     // ------------------------------------------------------------------------

@@ -27,7 +27,8 @@ module ingest_tb;
         .rst_n       (core_rst_n),
         .test_mode   (1'b0),
         .reset_early (reset_early),
-        .reset       (reset)
+        .reset       (reset),
+        .reset_async ()
     );
 
     logic [127:0] cov_beats [COV_SETS * 34];
@@ -78,6 +79,7 @@ module ingest_tb;
     stream_ingest u_ingest (
         .clk                (core_clk),
         .reset              (reset),
+        .reset_async        (1'b0),
         .reset_early        (reset_early),
         .est_valid          (est_valid),
         .est_ready          (est_ready),
@@ -112,6 +114,7 @@ module ingest_tb;
         sram_256x64 u_wrap (
             .clk     (core_clk),
             .reset   (reset),
+            .reset_async (1'b0),
             .scan_en (1'b0),
             .rd_en   (cov_rd_en[c]),
             .rd_addr (cov_rd_addr),
@@ -126,6 +129,7 @@ module ingest_tb;
         sram_256x128 u_wrap (
             .clk     (core_clk),
             .reset   (reset),
+            .reset_async (1'b0),
             .scan_en (1'b0),
             .rd_en   (eig_rd_en[k]),
             .rd_addr (eig_rd_addr),

@@ -47,12 +47,14 @@ module wrapper_tb;
         .rst_n       (rst_n),
         .test_mode   (test_mode),
         .reset_early (reset_early),
-        .reset       (reset)
+        .reset       (reset),
+        .reset_async ()
     );
 
     sram_256x64 u_cov (
         .clk     (clk),
         .reset   (reset),
+        .reset_async (1'b0),
         .scan_en (scan_en),
         .rd_en   (rd_en),
         .rd_addr (rd_addr),
@@ -65,6 +67,7 @@ module wrapper_tb;
     sram_256x128 u_eig (
         .clk     (clk),
         .reset   (reset),
+        .reset_async (1'b0),
         .scan_en (scan_en),
         .rd_en   (wide_rd_en),
         .rd_addr (wide_rd_addr),
@@ -77,6 +80,7 @@ module wrapper_tb;
     sram_64x256 u_coef (
         .clk     (clk),
         .reset   (reset),
+        .reset_async (1'b0),
         .scan_en (scan_en),
         .rd_en   (store_rd_en),
         .rd_addr (store_rd_addr),

@@ -179,6 +179,7 @@ module engine_tb #(
     report_sequencer #(.LANES(LANES)) u_seq (
         .clk             (clk),
         .reset           (reset),
+        .reset_async     (1'b0),
         .start_take      (start_take),
         .start_config    (start_config),
         .cov_found       (cov_found),

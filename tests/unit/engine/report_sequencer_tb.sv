@@ -18,6 +18,7 @@ module report_sequencer_tb #(
 
     logic clk = 1'b0;
     logic reset = 1'b1;
+    logic reset_async = 1'b0;
 
     always #1 clk = !clk;
 

@@ -92,6 +92,7 @@ module quant_tb;
     report_packer u_pack (
         .clk           (clk),
         .reset         (reset),
+        .reset_async   (1'b0),
         .cfg_carrier   (cfg_carrier),
         .cfg_beams     (cfg_beams),
         .cfg_rank2     (cfg_rank2),
