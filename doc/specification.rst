@@ -617,7 +617,10 @@ core domain's registered reset (section 2.2).
 -------------
 
 ``reset_sync`` has inputs ``clk``, ``rst_n`` (the pin) and ``test_mode``,
-and outputs ``reset_early`` and ``reset``. With ``test_mode`` high both
+and outputs ``reset_early``, ``reset`` and ``reset_async``. The last is the
+synchronizer's asynchronously asserted output, and only assertions read it,
+so that they do not judge the random state of the edges before ``reset``
+takes effect. With ``test_mode`` high both
 outputs follow the pin through the plain flops, and the asynchronous flops
 are bypassed.
 

@@ -46,9 +46,14 @@ The outline above is the one that joins the sign-off limits at RTL freeze.
 It is not in the locked limits file yet, because that file is kept outside
 the project.
 
-Two items stay open at freeze and are listed, not fixed. The random-start
-script (tb/pending) fails four of six seeds on RTL assertions that judge
-the random power-up state at the first two core edges, before the
-synchronous reset reaches the logic; every report of every seed matches
-the model. The leakage recovery by Vt swaps was not run, because the routed
-mix (20.0% SLVT, 54.2% RVT) already meets the specification's limits.
+One RTL change followed the freeze, with a failing test as its reason.
+The random-start script failed four of six seeds on RTL assertions that
+judged the random power-up state at the first two core edges, before the
+registered reset reaches the logic (every report of every seed matched the
+model). Commit 795acc0 gives ``reset_sync`` a third output, its
+asynchronously asserted reset, which only the assertions read. All six
+seeds then passed, and the synthesized netlist was byte for byte the same
+as at 0a86595 (same SHA-256 of build/.../synth/synth.v).
+
+The leakage recovery by Vt swaps was not run, because the routed mix
+(20.0% SLVT, 54.2% RVT) already meets the specification's limits.
