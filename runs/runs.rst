@@ -35,6 +35,7 @@ R04   1 um seam, M5/M6 inside core     final        -32.3     -1,740    0.0     
 R05   0a86595                          final        0.0       0.0       0.0       0        0         66.9%
 R06   0a86595, whole sign-off          sign-off     +5.2      0.0       -57.5     0        0         66.9%
 R06   0a86595, shift resets held       sign-off     +5.2      0.0       +7.8      0        0         66.9%
+R09   795acc0, make signoff            sign-off     +5.2      0.0       +7.8      0        0         66.9%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
