@@ -26,3 +26,6 @@ EQUIVALENCE_VERSION = eqcheck --version
 # Gate-level simulation of a netlist: $(call GATE_SIMULATION,top,file list)
 GATE_SIMULATION = poppy sim -nospecify --threads $(THREADS) --top $(1) -f $(2)
 SIMULATOR_RANDOM_START = poppy sim -f {files} --top {top} --seed {seed} --two-state=random:{seed} --two-state-module csi_engine {args}
+
+# Commands that the flow and the benches need
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
