@@ -85,3 +85,16 @@ load_ff = 4
 [[goal]]
 figure = "bench_report_cycles"
 max = 3000
+
+# Outline fixed at RTL freeze: 2:1, west and east on the short edges,
+# sized from 62% starting utilization (die 284.04 x 142.02 um)
+[[goal]]
+figure = "die_area_um2"
+min = 40335
+max = 40345
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005
