@@ -27,7 +27,7 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $
                   $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
-        route-check vt-check equivalence scan-check FORCE
+        route-check vt-check equivalence scan-check cell-origins FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -160,6 +160,14 @@ route-check: $(BUILD)/route.odb
 vt-check: $(BUILD)/final.odb
 	@DEF=$(BUILD)/final.def $(VIEWER) flow/checks/vt_mix.tcl > $(BUILD)/reports/vt_mix.txt 2>&1; \
 	    status=$$?; grep -E '^(FAIL|SLVT|LVT|RVT|vt mix)' $(BUILD)/reports/vt_mix.txt; exit $$status
+
+# Placed cells by origin, for the run records
+cell-origins: $(BUILD)/final.odb flow/cell_origins.tcl flow/cell_origins.py
+	@DEF=$(BUILD)/final.def OUT=$(BUILD)/reports/cell_origins.tsv $(VIEWER) flow/cell_origins.tcl \
+	    > $(BUILD)/logs/cell_origins.log 2>&1 || (tail -5 $(BUILD)/logs/cell_origins.log; exit 1)
+	python3 flow/cell_origins.py $(SYNTH_NETLIST) $(BUILD)/reports/cell_origins.tsv \
+	    > $(BUILD)/reports/cell_origins.txt
+	@cat $(BUILD)/reports/cell_origins.txt
 
 flow-check: $(BUILD)/place.odb
 	@DEF=$(BUILD)/place.def $(VIEWER) flow/checks/floorplan_check.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \

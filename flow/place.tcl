@@ -17,7 +17,11 @@ buffer_ports -buffer_cell $buffer_cell
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+# The placer's own repair passes are taken back. Kept, they buffered nets
+# from the rough placement of their pass, and left about 5,700 buffers that
+# the repair after placement did not need (run record R12).
+global_placement -timing_driven -routability_driven -density $place_density \
+    -keep_resize_below_overflow 0
 
 # ----------------------------------------------------------------------------
 # Repair and detailed placement
