@@ -15,7 +15,7 @@ VIEWER      ?= openroad -no_init -exit
 GDS_WRITER  ?= klayout -zz -r flow/gds.py
 
 VIEWS         := $(BUILD)/views
-VIEW_FILES    := $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+VIEW_FILES    := $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
 
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
@@ -112,34 +112,114 @@ $(BUILD)/final.gds: $(BUILD)/sums/gds.sum
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
+# The views come from the database that the leakage recovery writes.
+# VIEW_SOURCE=final takes the closed database before recovery.
+VIEW_SOURCE    ?= recovered
+VIEW_DATABASE  := $(BUILD)/$(VIEW_SOURCE)
+VIEW_CORNERS   := ss ff
+VIEW_COMMITTED := $(DESIGN_TOP).lef $(DESIGN_TOP)_ss.lib $(DESIGN_TOP)_ff.lib
+export VIEW_SOURCE
+
+.PHONY: views-commit views-ports
+
+$(BUILD)/sums/views_lef.sum: $(VIEW_DATABASE).odb FORCE
+	$(call content_sum,$@,$(VIEW_DATABASE).def flow/views.tcl flow/kit.mk)
+
+$(BUILD)/sums/views_lib.sum: $(VIEW_DATABASE).odb $(BUILD)/view_func.sdc FORCE
+	$(call content_sum,$@,$(VIEW_DATABASE).def $(VIEW_DATABASE).spef $(BUILD)/view_func.sdc \
+	    flow/views.tcl flow/kit.mk)
+
+$(BUILD)/sums/views_sdc.sum: $(VIEW_DATABASE).odb FORCE
+	$(call content_sum,$@,$(VIEW_DATABASE).def $(VIEW_DATABASE).spef $(FUNC_SDC) $(SHIFT_SDC) \
+	    flow/views.tcl flow/kit.mk)
+
+# ----------------------------------------------------------------------------
+# Copies of the database's own files
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN_TOP).gds: $(VIEW_DATABASE).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_TOP).v: $(BUILD)/final.odb
+$(VIEWS)/$(DESIGN_TOP).v: $(VIEW_DATABASE).odb
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final.v $@
+	cp $(VIEW_DATABASE).v $@
 
-$(VIEWS)/$(DESIGN_TOP).spef: $(BUILD)/final.odb
+# The kit's extraction rules hold one RC corner, so the SPEF of every corner
+# is the one extraction of the database.
+$(VIEWS)/$(DESIGN_TOP)_%.spef: $(VIEW_DATABASE).odb
 	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final.spef $@
+	cp $(VIEW_DATABASE).spef $@
 
-$(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/final.odb flow/views.tcl
-	@mkdir -p $(VIEWS)
-	VIEW=lef $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_lef.log flow/views.tcl > /dev/null
+# ----------------------------------------------------------------------------
+# Abstract, timing models and mode constraints
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(BUILD)/sums/views_lef.sum
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	VIEW=lef $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_lef.log flow/views.tcl > /dev/null \
+	    || (tail -20 $(BUILD)/logs/views_lef.log; exit 1)
 
 # Timing models come from the functional constraints without the driving
 # cell of the inputs.
 $(BUILD)/view_func.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/view_func.sdc flow/views.tcl
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/sums/views_lib.sum
+	@mkdir -p $(VIEWS) $(BUILD)/logs
 	VIEW=liberty CORNER=$* VIEW_SDC=$(BUILD)/view_func.sdc \
-	    $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null
+	    $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null \
+	    || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
 
-$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/final.odb flow/views.tcl constraints/%.sdc
-	VIEW=sdc MODE=$* $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/sums/views_sdc.sum
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	VIEW=sdc MODE=$* $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null \
+	    || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+
+# The abstract and both timing models are kept in views/, where sign-off
+# compares them with the ones just built.
+views-commit: $(addprefix $(VIEWS)/,$(VIEW_COMMITTED))
+	@mkdir -p views
+	cp $^ views/
+
+# ----------------------------------------------------------------------------
+# Model timing of the ports
+# ----------------------------------------------------------------------------
+
+# Each Liberty model is timed in a wrapper under the port budgets, beside
+# the database under the same constraints and beside sign-off's timing of
+# the same ports at that corner, from a run of the slack checks on the same
+# database (VIEW_SIGNOFF). The mean clock arrivals come from a whole run
+# (VIEW_ARRIVALS), because a run of the slack checks alone does not measure
+# them. The database session also times the paths between the clocks.
+VIEW_SIGNOFF  ?= build/signoff/views-slack
+VIEW_ARRIVALS ?= build/signoff/full
+VIEW_FIGURE    = $$(python3 -c 'import json, sys; print(1000 * json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+                     $(VIEW_ARRIVALS)/report.json $(1))
+
+views-ports: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib) $(VIEWS)/$(DESIGN_TOP)_func.sdc
+	@python3 -c 'import json, sys; a, b = (json.load(open(f + "/report.json"))["inputs"] for f in sys.argv[1:]); \
+	    layouts = [k for k in a if k.endswith(".def")]; \
+	    sys.exit(0 if layouts and all(a[k] == b.get(k) for k in layouts) else "views: the sign-off runs timed other layouts")' \
+	    $(VIEW_SIGNOFF) $(VIEW_ARRIVALS)
+	@for corner in $(VIEW_CORNERS); do \
+	    upper=$$(echo $$corner | tr a-z A-Z); \
+	    export CORNER=$$corner VIEW_SDC=$(VIEWS)/$(DESIGN_TOP)_func.sdc \
+	        CORE_ARRIVAL=$(call VIEW_FIGURE,clock_arrival_core_clk_func_$${upper}_ns) \
+	        AXI_ARRIVAL=$(call VIEW_FIGURE,clock_arrival_axi_clk_func_$${upper}_ns); \
+	    VIEW=timing $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_timing_$$corner.log flow/views.tcl > /dev/null \
+	        || { tail -20 $(BUILD)/logs/views_timing_$$corner.log; exit 1; }; \
+	    VIEW=ports MODEL_LIB=$(VIEWS)/$(DESIGN_TOP)_$$corner.lib NETLIST=$(VIEW_DATABASE).v \
+	        SIGNOFF_FACTS=$(VIEW_SIGNOFF)/timing/func/$$upper/sta.tsv \
+	        $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/views_ports_$$corner.log flow/views.tcl > /dev/null \
+	        || { tail -20 $(BUILD)/logs/views_ports_$$corner.log; exit 1; }; \
+	    echo "== $$upper"; cat $(VIEWS)/ports_$$corner/crossings.txt; \
+	    echo "views: $(VIEWS)/ports_$$corner/compare.tsv"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place.def IMAGE=$@ $(VIEWER) flow/picture.tcl
@@ -149,6 +229,15 @@ doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=$(BUILD)/final.png ROUTED=1 \
 	    RESOLUTION=0.3 $(VIEWER) flow/picture.tcl
 	convert $(BUILD)/final.png -colors 48 $@
+
+# The placement by unit for the integration notes, from the hand-off database
+doc/placement_units.png: $(VIEW_DATABASE).odb flow/picture_units.tcl
+	@mkdir -p $(BUILD)/logs
+	DEF=$(VIEW_DATABASE).def DRAWING=$(BUILD)/placement_units.mvg $(VIEWER) flow/picture_units.tcl \
+	    > $(BUILD)/logs/picture_units.log 2>&1 || (tail -20 $(BUILD)/logs/picture_units.log; exit 1)
+	@grep '^picture:' $(BUILD)/logs/picture_units.log
+	convert +antialias mvg:$(BUILD)/placement_units.mvg -colors 32 \
+	    -set comment "Generated by make doc/placement_units.png from the $(VIEW_SOURCE) database" $@
 
 # ----------------------------------------------------------------------------
 # Checks
