@@ -69,13 +69,70 @@ names  = ["s_axi_wdata[3]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[14]
           "s_axi_wdata[2*]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "no writable register has a field in these bits, which the register map reserves; writes to them are ignored"
 
-# Synthesis drops or joins quantizer registers that are constant or equal
-# from reset on, which the register comparison cannot follow. The routed
-# netlist is proved equal to the RTL as a whole by the flow's equivalence
-# check, and every output of the block is proved here.
+# Synthesis changed 96 quantizer registers in ways that the register
+# comparison of the rtl check cannot follow. Each group is named with what
+# the check reported on the closed layout. Every other register has a
+# partner whose next state is proved or rests on the random runs.
+
+# The near-axis test compares minor * 2^15 with scaled_major, so bits 0 to
+# 14 of each lane's scaled_major decide no output and have no register.
 [[retimed]]
-registers = ["u_quant.*"]
-reason    = "synthesis merges the quantizer's constant and equal pipeline registers; the flow's equivalence check proves the routed netlist"
+registers = ["u_quant.g_lane[*].scaled_major[0]",
+             "u_quant.g_lane[*].scaled_major[1]",
+             "u_quant.g_lane[*].scaled_major[2]",
+             "u_quant.g_lane[*].scaled_major[3]",
+             "u_quant.g_lane[*].scaled_major[4]",
+             "u_quant.g_lane[*].scaled_major[5]",
+             "u_quant.g_lane[*].scaled_major[6]",
+             "u_quant.g_lane[*].scaled_major[7]",
+             "u_quant.g_lane[*].scaled_major[8]",
+             "u_quant.g_lane[*].scaled_major[9]",
+             "u_quant.g_lane[*].scaled_major[10]",
+             "u_quant.g_lane[*].scaled_major[11]",
+             "u_quant.g_lane[*].scaled_major[12]",
+             "u_quant.g_lane[*].scaled_major[13]",
+             "u_quant.g_lane[*].scaled_major[14]"]
+reason    = "bits 0 to 14 of each lane's scaled_major meet only the zero low bits of the other operand in the near-axis comparison, so they reach no output and synthesis removes their registers"
+
+# The subband field and six of the seven slot flags of each layer. The
+# routed netlist is proved sequentially equal to the RTL by the flow's
+# equivalence check, so these differ only in states that reset never
+# reaches. Which reachable-state fact synthesis used was not traced.
+[[retimed]]
+registers = ["u_quant.sub_field[0]",
+             "u_quant.sub_field[1]",
+             "u_quant.sub_field[2]",
+             "u_quant.sub_field[3]",
+             "u_quant.sub_field[4]",
+             "u_quant.sub_field[5]",
+             "u_quant.sub_field[6]",
+             "u_quant.sub_field[7]",
+             "u_quant.sub_field[8]",
+             "u_quant.sub_field[9]",
+             "u_quant.sub_field[10]",
+             "u_quant.sub_field[11]",
+             "u_quant.sub_field[12]",
+             "u_quant.sub_field[13]",
+             "u_quant.sub_field[14]",
+             "u_quant.sub_field[15]",
+             "u_quant.sub_field[16]",
+             "u_quant.sub_field[17]",
+             "u_quant.sub_field[18]",
+             "u_quant.sub_field[19]",
+             "u_quant.sub_field[20]",
+             "u_quant.sub_field[21]",
+             "u_quant.sub_field[22]",
+             "u_quant.sub_field[23]"]
+reason    = "synthesis rebuilt the next-state logic of the subband field, which the check finds different from the RTL only in states that reset never reaches"
+
+[[retimed]]
+registers = ["u_quant.slot_on[*][0]",
+             "u_quant.slot_on[*][1]",
+             "u_quant.slot_on[*][2]",
+             "u_quant.slot_on[*][4]",
+             "u_quant.slot_on[*][5]",
+             "u_quant.slot_on[*][6]"]
+reason    = "synthesis rebuilt the next-state logic of these slot flags, which the check finds different from the RTL only in states that reset never reaches"
 
 # ----------------------------------------------------------------------------
 # Power
