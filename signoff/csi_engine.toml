@@ -3,7 +3,8 @@
 # Sign-off configuration of the csi_engine block
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml"]
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+           "signoff/csi_engine.faults.toml"]
 design = "design.json"
 
 # The flow's build folder; another one is named with -D build=FOLDER.
