@@ -85,7 +85,7 @@ def main():
     print(f"  resized or Vt-swapped  {resized:7d}")
     print(f"  removed by rebuilds    {removed:7d}")
     for label, count in sorted(origins.items(), key=lambda item: -item[1]):
-        print(f"added: {label:32s} {count:7d}")
+        print(f"added: {label:36s} {count:7d}")
     print(f"placed cells             {len(placed):7d}")
     print()
     print("repair buffers by net class and unit")
