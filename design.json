@@ -68,7 +68,9 @@
       "+test=start_rules",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2484,6 +2484,91 @@ module csi_engine_tb;
     endtask
 
     // ========================================================================
+    // Test: power-up from a random state
+    // ========================================================================
+
+    // Meant for runs with the simulator's random initialization. The lanes,
+    // the collector and the quantizer get clock edges in reset only through
+    // the reset ORed into their gates' enables, so without it they can keep
+    // their power-up state, and the first reports then differ from the model.
+    task automatic test_power_up();
+        int cases [2];
+
+        cases[0] = find_case("random_l4_r2_8psk_sb");
+        cases[1] = find_case("random_l3_r2_qpsk");
+        if (cases[0] < 0 || cases[1] < 0) begin
+            report_error("cases for the power-up run are missing");
+            return;
+        end
+
+        // Reset values
+        expect_register(ADDR_CONFIG, 32'hFFFF_FFFF, 32'd0, "CONFIG after power-up");
+        expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS after power-up");
+        expect_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'd0, "IRQ_ENABLE after power-up");
+        expect_register(ADDR_COV_BUFFERS, 32'hFFFF_FFFF, 32'd0, "COV_BUFFERS after power-up");
+        expect_register(ADDR_EIG_BUFFERS, 32'hFFFF_FFFF, 32'd0, "EIG_BUFFERS after power-up");
+        if (irq !== 1'b0) report_error("irq high after power-up");
+
+        // First two reports, back to back
+        load_case(cases[0]);
+        write_register(ADDR_CONFIG, case_config[cases[0]]);
+        start_expecting(1, "first report after power-up");
+        load_case(cases[1]);
+        write_register(ADDR_CONFIG, case_config[cases[1]]);
+        wait_busy_low();
+        start_expecting(1, "second report after power-up");
+        wait_reports_done();
+        expect_register(ADDR_STATUS, 32'h0000_3F07, 32'h0000_0100, "STATUS after the first reports");
+        clear_all_flags();
+
+        // Minimum core reset after the reports
+        pulse_core_reset(4);
+        wait_until_out_of_reset();
+        normal_report(cases[1], "report after a minimum core reset");
+    endtask
+
+    // ========================================================================
+    // Test: core resets late in a report
+    // ========================================================================
+
+    // A minimum core reset whose first edge in the logic falls on each edge
+    // of two windows, and a whole report after each. The windows are placed
+    // for 16 lanes: one holds an update of the wideband power of layer 0,
+    // coefficient 2, and the other the quantizer's wideband amplitude count.
+    // The pin falls three edges before the logic sees the reset.
+    localparam int SWEEP_WINDOWS = 2;
+    localparam int SWEEP_FIRST [SWEEP_WINDOWS] = '{2279, 2857};
+    localparam int SWEEP_WIDTH [SWEEP_WINDOWS] = '{8, 11};
+
+    task automatic test_reset_sweep();
+        int     index;
+        bit     accepted;
+        longint accept_edge;
+
+        test_power_up();
+        index = find_case("random_l4_r2_8psk_sb");
+        if (index < 0) return;
+
+        /*verilator unroll_disable*/
+        for (int window = 0; window < SWEEP_WINDOWS; window++) begin
+            /*verilator unroll_disable*/
+            for (int offset = 0; offset < SWEEP_WIDTH[window]; offset++) begin
+                load_case(index, 0);
+                write_register(ADDR_CONFIG, case_config_on(index, 0));
+                wait_busy_low();
+                start_report(accepted, accept_edge);
+                if (!accepted) report_error("START before a core reset late in the report was ignored");
+                wait_for_edge(accept_edge + SWEEP_FIRST[window] + offset - 3);
+                pulse_core_reset(4);
+                wait_until_out_of_reset();
+                clear_all_flags();
+                normal_report(index, $sformatf("report after a core reset %0d edges after START",
+                                               SWEEP_FIRST[window] + offset));
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Test: four-state check run
     // ========================================================================
 
@@ -2534,6 +2619,8 @@ module csi_engine_tb;
             "reset_core":  test_reset_core();
             "reset_axi":   test_reset_axi();
             "reset_min":   test_reset_min();
+            "power_up":    test_power_up();
+            "reset_sweep": test_reset_sweep();
             "xcheck":      test_xcheck();
             default:       report_error($sformatf("unknown test %s", test_name));
         endcase
