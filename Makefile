@@ -8,6 +8,7 @@ CONFIG := signoff/csi_engine.toml
 SO_OUT := build/signoff
 
 include flow/Makefile
+include eco/eco.mk
 
 .PHONY: test model units xcheck random_start bench function early signoff-early clean-signoff signoff
 
@@ -67,21 +68,29 @@ early: $(BUILD)/place.def
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own checks run on the final layout. One that fails while
-# signoff/pending lists it under its own name stands as an open item.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := flow-check vt-check scan-check equivalence xcheck random_start
-SIGNOFF_ARGS   ?=
-FINAL_NETLIST  := SCAN_NETLIST=$(BUILD)/final.v EQUIVALENCE_NETLIST=$(BUILD)/final.v
+# The project's own checks run on the closed layout and on the recovered
+# one, which is the hand-off, and then sign-off judges both. One that fails
+# while signoff/pending lists it under its own name stands as an open item.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release applies the
+# release bars.
+SIGNOFF_CHECKS  := flow-check route-check vt-check vt-check-recovered scan-check equivalence \
+                   xcheck random_start
+SIGNOFF_CONFIGS := $(CONFIG) signoff/csi_engine_recovered.toml
+SIGNOFF_ARGS    ?=
+HANDOFF_NETLIST := SCAN_NETLIST=$(BUILD)/recovered.v EQUIVALENCE_NETLIST=$(BUILD)/recovered.v
 
 signoff: views doc/layout.png
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "== make $$check"; \
-	    if $(MAKE) --no-print-directory $$check $(FINAL_NETLIST); then :; \
+	    if $(MAKE) --no-print-directory $$check $(HANDOFF_NETLIST); then :; \
 	    elif cat signoff/pending tb/pending 2>/dev/null | grep -q "^$$check "; then echo "== $$check open, as the pending list says"; \
 	    else failed=$$((failed + 1)); echo "== make $$check FAILED"; fi; \
 	done; \
-	signoff run $(CONFIG) -D build=$(BUILD) --out $(SO_OUT)/full $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "== signoff run $$config"; \
+	    signoff run $$config -D build=$(BUILD) --out $(SO_OUT)/$$name $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	done; \
 	echo "signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
