@@ -14,7 +14,8 @@ The plan was reviewed against the requirements by reading, before the RTL
 was written. The review worked concrete cases through the plan: area and
 pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second
-reading of the plan added cases C1 to C4. Every finding that held is listed
+reading of the plan added cases C1 to C4, and a reading of the signed-off
+layout added L1 to L7. Every finding that held is listed
 below with its failing case, severity, fix, and the test or run that covers
 it. Test names are the runs of the top-level testbench (``+test=NAME``) and
 the flow and sign-off runs recorded in runs/.
@@ -41,9 +42,9 @@ R4   A START toggle starts a report after an odd  medium   pulse with edge detec
      number of STARTs and an AXI reset, a second           START_IGNORED and ABORTED                    runs
      START vanishes, and a core reset leaves no
      event
-R5   A gated register keeps a random state        medium   every gate enable is ORed with the domain's  reset_min run, random-start script
-     through reset when its gate's enable powers           reset, and the minimum reset length counts
-     up at 0                                               the gate's latch
+R5   A gated register keeps a random state        medium   every gate enable is ORed with the domain's  power_up and reset_sweep runs from a
+     through reset when its gate's enable powers           reset, and the minimum reset length counts   random start (R10), reset_min run,
+     up at 0                                               the gate's latch                             random-start script
 R6   Free-running bank clocks draw about 52 mW    high     one ICG per bank enabled by the access, grid sign-off power and ir checks at the
      more and break the IR budget                          fed at bump pads                             first full pass
 R7   A 126 um stack does not fit a core of 127 um medium   stack plan chosen from the frozen cell count floorplan check in CI
@@ -85,3 +86,31 @@ one vertical edge, so R0 and MY only), the word layouts, the accumulator
 ranges (below 2^34 for a beam and 2^36 for a group), the frame size, the
 port budgets against registered ports, and the 678 ps paths between the
 two clocks.
+
+A reading of the signed-off layout and its records found the following
+weaknesses, given in the following table with the run that covers each.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+L1   The outline fixed at RTL freeze was not      medium   die area and 2:1 aspect bounded as goals of  goals check of both whole runs (R13)
+     bounded by any limit, so a later layout               the specification's limits
+     could change it unseen
+L2   Five mutants survived the bench: two that    medium   bench runs from a random register state;     mutants check (R10, R13)
+     keep old powers or amplitudes into the next           the other four change no output from a
+     report, three that change only reset values           reachable state, shown by runs and probes
+L3   The rtl check compared no register of the    medium   [[retimed]] names only the 96 registers that rtl check of both whole runs (R13)
+     quantizer, 3,246 in all, to cover the ones            the check reported, in three groups with
+     that synthesis changed                                their reasons
+L4   The global placer kept about 5,700 buffers   low      its repairs are taken back                   cell origins table (R12), whole runs
+     of its own rough repair passes, 968 of them                                                        (R13)
+     on the constant scan enable
+L5   Repair raised SLVT from 9.2% to 20% and      medium   Vt swaps on the routed database as far as    recovery record (R11), sign-off of the
+     leakage with it, and no recovery ran                  slack allows, with its own sign-off          recovered database (R13)
+L6   The project's own checks had never been      low      a planted fault for each own check           faults check (R13)
+     seen to fail inside sign-off
+L7   The status said DRC found nothing beyond     low      the windows and the typical macro views are  README, integration notes
+     stock, without saying that it checked 87 of           stated with every DRC and macro figure
+     the 435 windows and that the macros have
+     typical views only
+==== ============================================ ======== ============================================ ========================================

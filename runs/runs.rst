@@ -36,6 +36,7 @@ R05   0a86595                          final        0.0       0.0       0.0     
 R06   0a86595, whole sign-off          sign-off     +5.2      0.0       -57.5     0        0         66.9%
 R06   0a86595, shift resets held       sign-off     +5.2      0.0       +7.8      0        0         66.9%
 R09   795acc0, make signoff            sign-off     +5.2      0.0       +7.8      0        0         66.9%
+R12   1f17ea9, placer repairs back     sign-off     +13.3     0.0       +8.9      0        0         n/a
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
