@@ -43,7 +43,7 @@ $(BUILD)/recovered.odb: $(BUILD)/sums/recover.sum
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/recover.log eco/recover.tcl > /dev/null \
 	    || (tail -30 $(BUILD)/logs/recover.log; exit 1)
-	@grep -E '^recover: (round|after|FAIL|[0-9]+ swaps)' $(BUILD)/logs/recover.log
+	@grep -E '^recover: (round|mend|after|FAIL|[0-9]+ swaps)' $(BUILD)/logs/recover.log
 
 $(BUILD)/recovered.gds: $(BUILD)/sums/recovered_gds.sum
 	$(GDS_WRITER) -rd def_file=$(BUILD)/recovered.def -rd out=$@ -rd top=$(DESIGN_TOP) \

@@ -290,6 +290,66 @@ for {set round 1} {$round <= $round_limit} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Mending
+# ----------------------------------------------------------------------------
+
+# The timer passes the worst slew of a cell's arcs on to its output, so a
+# swap can slow a path that runs through neither the swapped cell nor its
+# driver, only through a cell that the swapped cell also drives. A path that
+# ends under the guard and lower than its scene began gives back the swaps
+# of its cells and of every cell that drives one of them.
+proc mend_paths {scenes side guard} {
+    set cells {}
+    foreach scene $scenes {
+        set index [expr {$side eq "max" ? 0 : 1}]
+        set floor [expr {min($guard, [lindex [dict get $::before $scene] $index]) - 0.01}]
+        foreach path_end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 200 \
+                              -endpoint_path_count 1 -slack_max $floor] {
+            foreach point [get_property $path_end points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$cell eq ""} {
+                    continue
+                }
+                dict set cells [get_name $cell] 1
+                foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                    set net [get_nets -quiet -of_objects $pin]
+                    if {$net eq ""} {
+                        continue
+                    }
+                    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                        dict set cells [get_name [get_cells -of_objects $driver]] 1
+                    }
+                }
+            }
+        }
+    }
+    set given_back 0
+    foreach name [dict keys $cells] {
+        if {![dict exists $::candidates $name]} {
+            continue
+        }
+        lassign [dict get $::candidates $name] cell inst base flavour original
+        if {$flavour ne $original} {
+            swap_to $name $original
+            incr given_back
+        }
+    }
+    return $given_back
+}
+
+for {set pass 1} {$pass <= 20} {incr pass} {
+    set given_back [expr {[mend_paths $setup_scenes max $setup_guard]
+                          + [mend_paths $hold_scenes min $hold_guard]}]
+    if {!$given_back} {
+        break
+    }
+    incr taken -$given_back
+    note [format "mend %2d: %6d swaps given back, setup %7.2f ps, hold %7.2f ps" $pass $given_back \
+              [tcl::mathfunc::min {*}[lmap scene $setup_scenes { worst_slack -max -scene $scene }]] \
+              [tcl::mathfunc::min {*}[lmap scene $hold_scenes { worst_slack -min -scene $scene }]]]
+}
+
+# ----------------------------------------------------------------------------
 # Final check
 # ----------------------------------------------------------------------------
 
