@@ -29,4 +29,4 @@ reason = "the leakage recovery swaps masters between flavours of one footprint a
 # (1.7947 mW, against 1.8758 mW on the final database)
 [[goal]]
 figure = "leakage_power_mw"
-max    = 1.795
+max    = 1.792
