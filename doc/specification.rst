@@ -15,7 +15,9 @@ Piestewa-CSI computes a Rel-15 Type II CSI report (TS 38.214, clause
 configuration is fixed at 32 CSI-RS ports, N1 = N2 = 4 with two
 polarizations, O1 = O2 = 4, up to L = 4 beams, rank 1 or 2 and 19 subbands.
 The block is one flat ASAP7 level named ``csi_engine``, clocked at
-1.47456 GHz, with thirteen SRAM macros and about 80,000 placed cells.
+1.47456 GHz, with thirteen SRAM macros. At 16 lanes it synthesizes to
+80,041 standard cells and places 88,434, against the planned 80,000
+(run records R08 and R12).
 
 Channel estimation sends covariance and eigenvector sets on the west
 stream, and the block stores them in SRAM. On a START command a beam search
@@ -556,6 +558,13 @@ The stack plan is therefore chosen from the frozen cell count: six stacks
 (four of an eigenvector bank over a covariance bank, two of two covariance
 banks) at that size and above, and stacks of at most 84 um below it.
 
+The frozen RTL at 16 lanes gives 80,054 cells (80,041 standard cells and
+the 13 macros) with 11,420.7 um2 of standard cells, and the floorplan stage sizes the core from that area at 62%, which
+gives a die of 284.04 x 142.02 um and a core of 281.88 x 139.86 um (61.4%
+after snapping to the rows and sites), with the six-stack plan. The layout
+adds 8,393 cells in timing, slew and hold repair, clock trees, port
+buffers and ties, and places 88,434 standard cells (run record R12).
+
 Data flows from west to east, and the regions follow it. The ``est_*`` input
 registers sit in a strip along the west edge. The twelve input banks fill
 the western half in face-to-face pairs of stacks, one in orientation MY with
@@ -603,7 +612,9 @@ The engine runs a few microseconds per CSI occasion and idles between
 occasions, so leakage dominates its energy. Timing is closed first at SS and
 FF, and leakage is then recovered by Vt swaps on the routed database, to at
 most 32% SLVT and at least 35% RVT of the placed standard cells without
-taps, fill or decap, with no negative slack at either corner.
+taps, fill or decap, with no negative slack at either corner. The recovery
+runs as far as slack allows, and on the closed layout it reached 9.1% SLVT
+and 68.9% RVT (run record R11).
 
 10. Unit interfaces
 ===================

@@ -256,13 +256,76 @@ stage's own figures show (-40.1%).
 Sign-off power on the workload from the whole run of the recovered
 database: *to be filled from that run* (power_mw, leakage_power_mw).
 
-5. Not done or not checked
+5. Recovery of the layout of 1f17ea9
+====================================
+
+The placement change of R12 gave a new closed layout (build folder
+``build/closed``, commit 1f17ea9), and the recovery ran on it with the same
+guards. Its first run stopped on its own final check:
+
+::
+
+    round  5:      5 ranked,      3 swaps stand,      2 taken back, setup    2.96 ps, hold    5.75 ps
+    FAIL func_ss setup 2.96 ps
+    Error: recover.tcl, 315 recover: 1 scenes worse than before
+
+The worst path (u_lane[15].partial_carry[0] to u_lane[15].term[23]) was at
+3.42 ps before the recovery, under the guard, and none of its cells or
+their drivers had been swapped. The timer passes the worst slew of a cell's
+arcs on to its output, so a slower cell that drives only a side input of a
+cell on the path slows the path too, which the take-back rules did not
+cover. A mending step now follows the rounds (commit a535791): every path
+that ends under the guard and lower than its scene began gives back the
+swaps of its cells and of every cell that drives one of them, until none is
+left. One pass gave back 12 swaps, and the worst setup came back to
+3.60 ps.
+
+``make recover recovery-report vt-check-recovered recovered-gds views
+BUILD=build/closed`` then ran in 7 min 34 s. The figures below are the
+stage's (build/closed/reports/recovery.txt) and sign-off's (``signoff run
+signoff/csi_engine_recovered.toml -D build=build/closed --only
+frozen,slack,electrical,power --out build/signoff/lead_closed_rec``, all
+four checks passed).
+
+=============================== ================== ==================
+Figure                          Before             After
+=============================== ================== ==================
+SLVT, LVT, RVT by count         22.1/24.0/53.9%    9.1/22.0/68.9%
+Swaps SL to L, SL to R, L to R                     6,816, 4,680, 8,551
+Cell leakage, stage, SS         1.2172 mW          0.7242 mW (-40.5%)
+Cell leakage, stage, TT         0.1808 mW          0.0993 mW (-45.1%)
+Cell leakage, stage, FF         0.1142 mW          0.0623 mW (-45.5%)
+SLVT share of cell leakage, TT  87.8%              78.6%
+Stage setup, func SS            3.42 ps            3.60 ps
+Stage hold, func FF             5.75 ps            5.75 ps
+Sign-off setup, func SS         +13.3 ps (R12)     +2.1 ps
+Sign-off hold, func FF          +8.9 ps (R12)      +8.9 ps
+Sign-off setup, shift SS        +3,503.8 ps (R12)  +3,416.4 ps
+Sign-off leakage_power_mw (TT)                     1.7913
+Sign-off power_mw (workload)                       95.84
+=============================== ================== ==================
+
+The frozen check counted 20,047 cells resized, as many as the stage
+swapped, and none added, removed or moved, and no net rerouted. The
+leakage goal of the recovered configuration bounds leakage_power_mw at
+1.792 mW, the figure reached. The clock-tree trial on this layout gave the
+same decision, with core_clk's register insertion (rise, earliest to
+latest) and the stage's worst slack in ps:
+
+======= ================ ================ ============ ========= =========
+Tree    Insertion SS     Insertion FF     Latest SS/FF Setup SS  Hold FF
+======= ================ ================ ============ ========= =========
+SLVT    150.6 to 238.3   93.5 to 150.9    1.58         3.42      5.75
+LVT     174.9 to 276.7   101.4 to 160.8   1.72         -1.17     4.64
+RVT     218.4 to 356.5   116.3 to 186.5   1.91         -15.74    2.37
+======= ================ ================ ============ ========= =========
+
+6. Not done or not checked
 ==========================
 
-- The whole sign-off of the recovered database was not run here, so the
-  other checks (equivalence, DRC, LVS, IR drop and the rest) are left for
-  that run. The goal bound of 1.795 mW was set after the power run above
-  and was not run again.
+- The runs of sections 1 to 4 and 5 judged frozen, slack, electrical and
+  power alone. The whole sign-off of the recovered database of the release
+  layout is record R13.
 - The TT leakage ranking and the Vt shares use the mean of the state
   leakages in the Liberty, which counts every state alike. The timer's own
   totals weight states by activity and read about 55% of that sum at each

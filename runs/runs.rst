@@ -36,12 +36,18 @@ R05   0a86595                          final        0.0       0.0       0.0     
 R06   0a86595, whole sign-off          sign-off     +5.2      0.0       -57.5     0        0         66.9%
 R06   0a86595, shift resets held       sign-off     +5.2      0.0       +7.8      0        0         66.9%
 R09   795acc0, make signoff            sign-off     +5.2      0.0       +7.8      0        0         66.9%
+R11   795acc0, recovery, 2 ps guard    sign-off     -3.7      -3.8      n/a       0        0         66.9%
+R11   795acc0, recovery, 10 ps guard   sign-off     +2.7      0.0       +7.8      0        0         66.9%
 R12   1f17ea9, placer repairs back     sign-off     +13.3     0.0       +8.9      0        0         n/a
+R11   1f17ea9, recovery with mending   sign-off     +2.1      0.0       +8.9      0        0         n/a
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
 of reach. R06's first row has its hold figure from the removal check of
-mode shift, and its second row is the signed-off one.
+mode shift, and its second row is the signed-off one. The rows of R11 and
+R12 come from sign-off runs of some checks alone (slack, electrical,
+frozen, power), and R13 gives the whole runs of the release. R10 changed
+the testbench alone and has no row.
 
 ``make test`` from an empty build folder (``BUILD=build/ci_test``, RTL
 0a86595) ran all nine steps, from the model tests through routing, the
