@@ -79,7 +79,9 @@ SIGNOFF_CONFIGS := $(CONFIG) signoff/csi_engine_recovered.toml
 SIGNOFF_ARGS    ?=
 HANDOFF_NETLIST := SCAN_NETLIST=$(BUILD)/recovered.v EQUIVALENCE_NETLIST=$(BUILD)/recovered.v
 
-signoff: views doc/layout.png
+# The closed layout's GDS is signed off as well as the recovered one's,
+# which the views bring.
+signoff: gds views doc/layout.png
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "== make $$check"; \

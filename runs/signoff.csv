@@ -3,6 +3,7 @@ csi_engine,bench_report_cycles,3000
 csi_engine,cell_area_um2,13331
 csi_engine,core_area_um2,39423.7
 csi_engine,die_area_um2,40339.4
+csi_engine,die_aspect,2
 csi_engine,excepted_endpoints,16
 csi_engine,exceptions,9
 csi_engine,hold_slack_ns,0.008914
@@ -17,6 +18,7 @@ csi_engine_recovered,bench_report_cycles,3000
 csi_engine_recovered,cell_area_um2,13331
 csi_engine_recovered,core_area_um2,39423.7
 csi_engine_recovered,die_area_um2,40339.4
+csi_engine_recovered,die_aspect,2
 csi_engine_recovered,excepted_endpoints,16
 csi_engine_recovered,exceptions,9
 csi_engine_recovered,hold_slack_ns,0.008927
