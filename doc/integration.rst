@@ -23,17 +23,22 @@ specification.
 The hand-off is the recovered database, which is the closed layout after
 the leakage recovery by Vt swaps. The recovery changes cell flavours only,
 so the outline, the pins, the placement and the wiring are those of the
-closed layout. Unless another run is named, the figures below come from the
-closed layout (build folder ``build/final``) and its whole sign-off run,
-described in the run record "R09: whole sign-off of 795acc0, surviving
-mutants". They must be taken again from the recovered database, with the
-commands of section 8.
+closed layout. The closed layout is that of commit 1f17ea9, with the
+placement described in the run record "R12: placed cells by origin", and
+its recovery is described in the run record "R11: leakage recovery on the
+final database", section 5. Both databases are in the build folder
+``build/closed``. The release run of the run record "R13: release 1.0,
+whole sign-off of both layouts" (``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout of commit 9433ddd) built the same closed and
+recovered layouts, byte for byte, and ran sign-off on both.
+Unless another run is named, the figures below come from that run's
+sign-off of the recovered database.
 
 The placement of the units is shown below, with each unit in its own colour
-and the banks outlined (``make doc/placement_units.png``, from the closed
-layout). Cells that the layout added, such as buffers, carry the colour of
+and the banks outlined (``make doc/placement_units.png``, from the recovered
+database). Cells that the layout added, such as buffers, carry the colour of
 the unit that they drive within four stages, or else of the unit that
-drives them, and the 117 cells that neither search reaches are grey. The
+drives them, and the three cells that neither search reaches are grey. The
 ticks outside the outline are the signal pins.
 
 .. image:: placement_units.png
@@ -73,29 +78,29 @@ The clock controller must therefore hold the following:
 * both clocks divided from one source, with axi_clk at exactly half the
   frequency of core_clk;
 * the rising edge of axi_clk at the block's ``axi_clk`` pin no more than
-  13.8 ps after and no more than 50.1 ps before the coincident rising edge
+  17.4 ps after and no more than 39.9 ps before the coincident rising edge
   of core_clk at the ``core_clk`` pin, at every corner;
 * jitter within the uncertainties of the table above;
 * high and low phases no shorter than the minimum pulse widths of the
-  Liberty models (at SS, 95 ps high and 97 ps low for core_clk, 60 ps high
-  and 112 ps low for axi_clk);
+  Liberty models (at SS, 104 ps high and 93 ps low for core_clk, 95 ps high
+  and 111 ps low for axi_clk);
 * core_clk running without stretched or dropped cycles while a report runs,
   because the east stream delivers the last word at a counted core_clk edge
   (Piestewa-CSI interface specification, section 3).
 
 The skew window comes from the worst paths between the two clocks, which
-were timed on the closed layout with the functional constraints by
-``make views-ports`` (build folder ``build/final``). Their slack is listed
-in the following table, and a skew between the clock pins adds to or takes
-from it one for one.
+were timed on the recovered database with the functional constraints by
+``make views-ports`` (build folder ``build/closed``, section 8.2). Their
+slack is listed in the following table, and a skew between the clock pins
+adds to or takes from it one for one.
 
 ====================== ========= ========= =========================================================
 Paths                  Check     Slack     Worst path
 ====================== ========= ========= =========================================================
-axi_clk to core_clk    setup SS  293.4 ps  u_csr.start_pulse to u_bridge.start_config[2]
-axi_clk to core_clk    hold FF   50.1 ps   u_csr.start_pulse to u_bridge.start_take
-core_clk to axi_clk    setup SS  195.4 ps  u_core_sync.reset to u_axi.s_axi_rdata[9]
-core_clk to axi_clk    hold FF   13.8 ps   u_bridge.events_delayed[1] to u_csr.flags[3]
+axi_clk to core_clk    setup SS  198.1 ps  u_csr.start_pulse to u_bridge.start_config[6]
+axi_clk to core_clk    hold FF   39.9 ps   u_csr.start_pulse to u_bridge.start_seen
+core_clk to axi_clk    setup SS  167.3 ps  u_core_sync.reset to u_axi.s_axi_rdata[1]
+core_clk to axi_clk    hold FF   17.4 ps   u_ingest.slot_tag[1][0] to u_axi.s_axi_rdata[8]
 ====================== ========= ========= =========================================================
 
 2.2 Insertion delay
@@ -105,23 +110,22 @@ Each clock has one tree inside the block. The banks hang on the register
 tree of core_clk through their wrappers' clock gates and are clocked about
 50 ps before the mean register (Piestewa-CSI specification, section 8). The
 mean clock arrival at the registers of each clock, midway between early and
-late arrival, is given in the following table, from the whole sign-off run
-of record R09 (figures ``clock_arrival_*_ns``).
+late arrival, is given in the following table, from the release run of
+record R13 (figures ``clock_arrival_*_ns``).
 
 =========== ========== ========== ==========
 Clock       SS         TT         FF
 =========== ========== ========== ==========
-core_clk    216.5 ps   161.9 ps   132.7 ps
-axi_clk     233.4 ps   179.6 ps   149.8 ps
+core_clk    211.5 ps   159.3 ps   131.5 ps
+axi_clk     232.2 ps   178.6 ps   148.9 ps
 =========== ========== ========== ==========
 
 The Liberty models carry the spread of the tree as minimum and maximum clock
-tree paths. With a sharp clock edge at the pin, they give 135.3 ps to
-204.5 ps for core_clk at SS and 87.4 ps to
-135.5 ps at FF, and 226.2 ps to 233.3 ps for axi_clk at SS and 146.0 ps to
-149.9 ps at FF. Sign-off measured a clock skew of 27.3 ps between related
-registers, and the registers on port paths lie within 16.3 ps of the mean
-arrival.
+tree paths. With a sharp clock edge at the pin, they give 132.8 ps to
+199.1 ps for core_clk at SS and 87.5 ps to 132.0 ps at FF, and 225.1 ps to
+232.3 ps for axi_clk at SS and 145.0 ps to 149.3 ps at FF. In the release
+run, sign-off measured a clock skew of 19.9 ps between related registers,
+and the registers on port paths lie within 7.9 ps of the mean arrival.
 
 3. Resets
 =========
@@ -162,7 +166,8 @@ directly.
 -----------
 
 The signal pins are listed by edge in the following table, from the
-abstract of the closed layout. West and east pins are 0.084 x 0.024 um
+recovered database. They have not moved from the closed layout, nor from
+the layout of 795acc0. West and east pins are 0.084 x 0.024 um
 shapes on M4, north and south pins 0.024 x 0.084 um shapes on M5, all on a
 pitch of at least 0.096 um. Positions run from the south-west corner of the
 die, along the edge.
@@ -251,33 +256,35 @@ the drop figures below to hold.
 ---------------------
 
 The power on the testbench's sustained workload, at TT (0.7 V, 25 C) with
-extracted parasitics, is given in the following table, from the whole
-sign-off run of record R09. The banks are counted at the specification's
-full-rate power (3 mW for each 256x64 and 5 mW for each 256x128) plus
-4.1 mW from the macros' Liberty, of which 2.4 mW is the energy of their
-gated clock edges. The 64x256
-coefficient store has no figure of its own and is counted at 5 mW, as an
-estimate.
+extracted parasitics, is given in the following table for the closed layout
+and for the recovered database, from the sign-off of each in the release
+run of record R13. The banks are counted at the specification's full-rate
+power (3 mW for each 256x64 and 5 mW for each 256x128) plus 4.1 mW from the
+macros' Liberty. The 64x256 coefficient store has no figure of its own and
+is counted at 5 mW, as an estimate.
 
-=============================== ==================================================
-Item                            Power
-=============================== ==================================================
-Whole block                     96.5 mW
-Banks                           53.1 mW
-Clock trees                     7.8 mW
-Leakage, closed layout (TT)     1.9 mW
-Leakage after recovery (TT)     *placeholder, from the leakage recovery record*
-=============================== ==================================================
+=============================== ================ ==================
+Item                            Closed layout    Recovered database
+=============================== ================ ==================
+Whole block                     96.5 mW          95.8 mW
+Banks                           53.1 mW          53.1 mW
+Clock trees                     7.9 mW           7.9 mW
+Leakage                         1.886 mW         1.791 mW
+=============================== ================ ==================
 
-The static IR drop at that power was 9.73 mV (1.39%) on VDD and 13.6 mV
-(1.95%) on VSS, against the specification's limit of 2.5% (17.5 mV) for
-each rail. The analysis took the kit's layer resistances, the feed points
-of section 5.1 as ideal sources and every bank at full rate. Package,
-bumps and the chip's own grid were not included. The drops of the chip and
-of the block add, so if the chip holds the same 2.5% from its supply to the
-block's cells, its grid may drop at most 1.1% on VDD and 0.55% on VSS up to
-the block's pins. The macros' power views are typical only, so these
-figures are estimates.
+The leakage recovery (run record R11, section 5) swapped 20,047 cells to a
+slower Vt, and added, removed or moved none.
+
+The static IR drop of the recovered database at that power was 10.7 mV
+(1.53%) on VDD and 15.0 mV (2.15%) on VSS, against the specification's
+limit of 2.5% (17.5 mV) for each rail. The closed layout dropped 10.8 mV
+(1.54%) and 15.2 mV (2.17%). The analysis took the kit's layer
+resistances, the feed points of section 5.1 as ideal sources and every
+bank at full rate. Package, bumps and the chip's own grid were not
+included. The drops of the chip and of the block add, so if the chip holds
+the same 2.5% from its supply to the block's cells, its grid may drop at
+most 0.97% on VDD and 0.35% on VSS up to the block's pins. The macros'
+power views are typical only, so these figures are estimates.
 
 6. Scan
 =======
@@ -285,7 +292,8 @@ figures are estimates.
 All flip-flops except the eight in the reset synchronizers are scan
 flip-flops in eight chains, and no chain mixes the two clocks. The chains
 are listed in the following table, from the scan stage of the closed
-layout. Every scan flip-flop passes its data inverted, so a chain of odd
+layout (``build/closed/reports/scan_chains.txt``), which the recovery does
+not change. Every scan flip-flop passes its data inverted, so a chain of odd
 length delivers its input inverted at its output.
 
 ====== ========== ======= =========== =====================================================
@@ -315,9 +323,11 @@ steps:
    appears at ``scan_out`` of its chain after as many rising edges as the
    chain has flip-flops.
 
-Mode shift closed with +3,503 ps of setup slack at SS and +7.8 ps of hold
-slack at FF (record R09). A flush of every chain through the routed netlist
-in the simulator passed (``make scan-check``). The full order of each chain
+In the release run of record R13, mode shift closed on the recovered
+database with +3,416 ps of setup slack at SS and +8.9 ps of hold slack at
+FF, and on the closed layout with +3,504 ps and +8.9 ps. A flush of every
+chain through the recovered netlist in the simulator passed in the same run
+(``make scan-check``). The full order of each chain
 is given by the netlist alone, and no scan order file is handed over.
 
 7. Macros
@@ -374,7 +384,8 @@ the leakage recovery writes after its swaps (the finish stage for the
 closed database) with the layout tool's extractor and those rules. No corner
 scaling is applied to them. The two corners differ only in their cell
 views. Sign-off extracts its own parasitics for each corner with the same
-rules, and reads the same wire capacitance (78.59 pF) at SS, TT and FF.
+rules, and read the same wire capacitance (78.86 pF) at SS, TT and FF in
+the release run of record R13.
 
 Each timing model is written in a session that loads its own corner alone,
 from the functional constraints without their ``set_driving_cell`` lines,
@@ -390,9 +401,10 @@ the one-period bound on their wire.
 The SDC files are written by the layout tool from the constraints of each
 mode, with every port budget resolved to the clock pin of one register near
 the mean arrival at SS, so that they stand alone without the procedures
-that the constraints source. In the whole run of record R09, the register
-of core_clk arrives 0.2 ps after the mean at SS and 3.6 ps before it at FF,
-and that of axi_clk within 0.2 ps of the mean at both corners.
+that the constraints source. In the release run of record R13, the
+register of core_clk (u_cov[6].rd_data[29]) arrives 0.8 ps before the mean
+at SS and 0.9 ps before it at FF, and that of axi_clk
+(u_axi.s_axi_rdata[6]) 0.3 ps after it at SS and 0.4 ps after it at FF.
 
 ``make views-commit`` copies the abstract and both timing models to the
 repository's views/ folder, where sign-off compares them with the ones just
@@ -405,69 +417,85 @@ the same database.
 ``make views-ports`` times each Liberty model inside a wrapper under the
 port budgets, with each budget moved from the mean register arrival of
 section 2.2 to the clock pin, and the same moved budgets on the database.
-It sets both beside sign-off's own timing of the same ports, from the run
-``signoff run signoff/csi_engine.toml -D build=build/final --only slack
---out build/signoff/views-slack`` on the closed layout (39 of 39 items
-passed, setup +5.2 ps at SS, hold +7.8 ps at FF). The mean clock
-arrivals are taken from the whole run of record R09. For another database,
-``VIEW_SIGNOFF`` and ``VIEW_ARRIVALS`` name the output folders of such runs
-on it, and the target stops if the two runs timed different layouts.
-Sign-off lists one path for each endpoint, with its worst startpoint, so an
-input whose worst path ends where another startpoint is worse has no
-sign-off figure, or only a better one. The worst slack of each group of
-ports at the binding corner is given in the following table, with the
-spread of the model's slack less sign-off's over the ports that both list.
+It sets both beside sign-off's own timing of the same ports. The figures
+below come from the run
+
+::
+
+    make views-ports BUILD=build/closed VIEW_SIGNOFF=<run> VIEW_ARRIVALS=<run>
+
+on the recovered database, in which both variables named the output folder
+of the recovered configuration in the release run of record R13 (slack
+check 39 of 39 items passed, setup +2.1 ps at SS, hold +8.9 ps at FF). That
+folder gives both sign-off's port timing and the mean clock arrivals, and
+the target stops if the two folders timed different layouts. Sign-off
+lists one path for each endpoint, with its worst startpoint, so an input
+whose worst path ends where another startpoint is worse has no sign-off
+figure, or only a better one. The worst slack of each group of ports at the
+binding corner is given in the following table, with the spread of the
+model's slack less sign-off's over the ports that both list.
 
 ===================== ======== ========= ========= ========== ================== ==================
 Ports                 Check    Listed    Model     Sign-off   Model - sign-off   Model - database
 ===================== ======== ========= ========= ========== ================== ==================
-``est_data``          setup SS 128       114.9 ps  98.5 ps    +12.9 to +17.4 ps  +1.1 to +1.8 ps
-``est_*`` control in  setup SS 6         81.9 ps   75.7 ps    -27.6 to +12.3 ps  +1.6 to +1.7 ps
-``s_axi_*`` in        setup SS 5 of 65   119.7 ps  114.6 ps   -107.1 to +10.1 ps -1.1 to +0.1 ps
-``scan_in``           setup SS 8         153.3 ps  132.5 ps   +10.1 to +27.3 ps  -3.8 to +1.7 ps
-``est_ready``         setup SS 1         144.9 ps  145.2 ps   -0.3 ps            +21.9 ps
-``rpt_*``             setup SS 66        188.2 ps  187.8 ps   -1.8 to +1.8 ps    +15.8 to +17.8 ps
-``s_axi_*`` out, irq  setup SS 40        355.5 ps  352.1 ps   -0.5 to +3.6 ps    +18.9 to +21.8 ps
-``scan_out``          setup SS 8         136.0 ps  133.6 ps   -4.7 to +8.2 ps    +18.7 to +22.2 ps
-``est_data``          hold FF  128       39.2 ps   22.9 ps    +14.5 to +16.7 ps  -0.1 to +0.8 ps
-``est_*`` control in  hold FF  6         48.6 ps   33.6 ps    +13.0 to +15.7 ps  0.0 to +0.2 ps
-``s_axi_*`` in        hold FF  34 of 65  19.9 ps   11.3 ps    +3.2 to +9.4 ps    0.0 to +0.3 ps
-``scan_in``           hold FF  8         26.6 ps   10.1 ps    +9.0 to +16.5 ps   -0.1 to +4.8 ps
-``est_ready``         hold FF  1         77.0 ps   78.5 ps    -1.5 ps            +11.7 ps
-``rpt_*``             hold FF  66        50.0 ps   52.2 ps    -3.0 to -1.0 ps    +10.3 to +11.3 ps
-``s_axi_*`` out, irq  hold FF  40        56.2 ps   53.9 ps    +2.0 to +4.0 ps    +10.6 to +11.2 ps
-``scan_out``          hold FF  8         63.3 ps   62.3 ps    -1.5 to +4.8 ps    +10.9 to +13.3 ps
+``est_data``          setup SS 128       169.9 ps  154.9 ps   +13.9 to +17.3 ps  +0.8 to +1.4 ps
+``est_*`` control in  setup SS 0 of 6    45.0 ps   none                          +1.2 to +1.4 ps
+``s_axi_*`` in        setup SS 5 of 65   33.7 ps   27.8 ps    -106.7 to +11.8 ps -1.1 to +0.1 ps
+``scan_in``           setup SS 8         87.3 ps   76.6 ps    +10.1 to +23.7 ps  -2.5 to +1.2 ps
+``est_ready``         setup SS 1         51.0 ps   33.3 ps    +17.7 ps           +26.6 ps
+``rpt_*``             setup SS 66        139.8 ps  141.5 ps   -1.9 to +2.2 ps    +15.8 to +20.3 ps
+``s_axi_*`` out, irq  setup SS 40        329.7 ps  325.8 ps   -0.1 to +5.5 ps    +18.9 to +23.1 ps
+``scan_out``          setup SS 8         90.2 ps   89.7 ps    -1.2 to +6.2 ps    +17.2 to +24.1 ps
+``est_data``          hold FF  128       33.7 ps   20.0 ps    +12.8 to +14.7 ps  -0.1 to +0.9 ps
+``est_*`` control in  hold FF  6         38.2 ps   23.5 ps    +14.6 to +17.1 ps  +0.2 to +0.3 ps
+``s_axi_*`` in        hold FF  35 of 65  19.4 ps   11.0 ps    -6.2 to +9.1 ps    0.0 to +0.2 ps
+``scan_in``           hold FF  8         32.0 ps   22.8 ps    +9.2 to +16.8 ps   0.0 to +3.4 ps
+``est_ready``         hold FF  1         68.9 ps   69.5 ps    -0.6 ps            +10.8 ps
+``rpt_*``             hold FF  66        46.1 ps   48.3 ps    -2.6 to +1.4 ps    +9.7 to +11.3 ps
+``s_axi_*`` out, irq  hold FF  40        56.4 ps   54.2 ps    +2.1 to +3.5 ps    +10.5 to +11.3 ps
+``scan_out``          hold FF  8         58.2 ps   59.0 ps    -0.8 to +5.1 ps    +10.3 to +13.5 ps
 ===================== ======== ========= ========= ========== ================== ==================
 
-At the outputs the models agree with sign-off within 5 ps at the binding
-corners (8 ps for one scan output at SS), and within 10 ps at the others.
-At the inputs they give 10 to 17 ps more setup slack at SS (27 ps on
-``scan_in``) and 3 to 17 ps more hold slack at FF than sign-off, and up to
-29 ps more hold slack at SS. The database under the moved budgets agrees
-with the models at the inputs within 2 ps (8 ps on ``scan_in``), so the
-models are faithful to the layout, and the difference comes from where the
-budget is counted. Sign-off counts an input delay from the clock arrival at
-one register of the block, late for setup and early for hold with its 5%
-derates, while the moved budget and the chip count it from an edge at the
-clock pin. The negative outliers at setup are inputs with wide fanout
-(``est_kind``, ``s_axi_arvalid`` and the like), whose worst paths sign-off
-does not list. At the outputs the database under the moved budgets reads
-10 to 22 ps less slack than both. The likely cause is the credit for the
-clock path that the launching register shares with the register that
-sign-off counts from, which a budget at the clock pin cannot take. This was
-not traced further.
+Sign-off lists none of the six ``est_*`` control inputs at SS setup,
+because every endpoint that they reach has a worse path from another
+startpoint.
+Their model slack (45.0 ps on ``est_valid``) therefore has no sign-off
+figure beside it.
 
-For the chip this means that the models can be trusted at the outputs, and
-that the inputs must keep 17 ps of setup and hold margin at the binding
-corners beyond what the models show (30 ps at SS hold and on ``scan_in``),
-or be timed flat with the netlist and SPEF of the block. The reset pins
-read 110 to 210 ps more slack in the models than in sign-off, because a
-model turns the bound on the reset wire into a setup arc against the clock
-pin, which counts the insertion delay as gain. The model's minimum period
-of core_clk at SS is 677.3 ps, 0.8 ps under the period, while sign-off's
-worst setup slack is +5.2 ps, and this difference was not traced either.
-The per-port figures are in ``build/final/views/ports_ss/compare.tsv`` and
-``build/final/views/ports_ff/compare.tsv``.
+At the outputs the models agree with sign-off within 6.2 ps at the binding
+corners, except ``est_ready`` at SS setup, where the model reads 17.7 ps
+more slack than sign-off. At the other corners they agree within 12 ps
+(8.2 ps on ``est_ready`` at FF setup). At the inputs they give 10 to 17 ps
+more setup slack at SS (24 ps on ``scan_in``) and up to 17 ps more hold
+slack at FF than sign-off, and up to 31 ps more hold slack at SS. The
+database under the moved budgets agrees with the models at the inputs
+within 2.1 ps (5.4 ps on ``scan_in``), so the models are
+faithful to the layout, and the difference comes from where the budget is
+counted. Sign-off counts an input delay from the clock arrival at one
+register of the block, late for setup and early for hold with its 5%
+derates, while the moved budget and the chip count it from an edge at the
+clock pin. The negative outliers are inputs with wide fanout
+(``s_axi_wvalid``, ``s_axi_awvalid``, ``s_axi_arvalid`` and, at FF setup,
+``est_kind`` and ``est_carrier``), whose worst paths sign-off does not
+list. At the outputs the database under the moved budgets reads 10 to 24 ps
+less slack than the models (27 ps on ``est_ready`` at SS). The likely cause
+is the credit for the clock path that the launching register shares with
+the register that sign-off counts from, which a budget at the clock pin
+cannot take. Neither this nor the ``est_ready`` difference at SS was traced
+further.
+
+For the chip this means that the models can be trusted at the outputs
+except ``est_ready``, which must keep 18 ps of setup margin at SS beyond
+what its model shows. The inputs must keep 17 ps of setup and hold margin
+at the binding corners beyond what the models show (24 ps on ``scan_in`` at
+SS setup, 31 ps at SS hold), or be timed flat with the netlist and SPEF of
+the block. The reset pins read about 110 to 210 ps more slack in the models
+than in sign-off, because a model turns the bound on the reset wire into a
+setup arc against the clock pin, which counts the insertion delay as gain.
+The model's minimum period of core_clk at SS is 674.6 ps, 3.6 ps under the
+period, while sign-off's worst setup slack is +2.1 ps. The per-port figures
+are in ``build/closed/views/ports_ss/compare.tsv`` and
+``build/closed/views/ports_ff/compare.tsv``.
 
 9. What was not checked
 =======================
@@ -475,7 +503,7 @@ The per-port figures are in ``build/final/views/ports_ss/compare.tsv`` and
 The following items were not checked, or rest on estimates:
 
 * DRC ran on 87 of the die's 435 windows, as the kit's deck does at this
-  size (record "R06: whole sign-off, RTL 0a86595").
+  size (release run of record R13).
 * No capture mode is defined, so scan capture, with or without a reset
   pulse, is not timed, and no test patterns exist.
 * The timing through the banks, their power and the IR drop rest on the
@@ -484,9 +512,8 @@ The following items were not checked, or rest on estimates:
   and current density in the grid was not judged.
 * The abstract and the timing models were not read by a chip-level flow.
   The models were timed only in the wrapper of section 8.2.
-* The comparison of section 8.2, the skew window of section 2.1 and every
-  figure above were taken on the closed layout. They must be repeated on
-  the recovered database, whose leakage, Vt mix and slack are given in the
-  leakage recovery record.
+* The model's 17.7 ps of extra setup slack on ``est_ready`` at SS and the
+  10 to 24 ps by which the database under moved budgets reads less output
+  slack than the models (section 8.2) were not traced.
 * No timing model of mode shift is written, and the models do not time
   ``scan_en`` and ``test_mode``.
