@@ -40,6 +40,8 @@ R11   795acc0, recovery, 2 ps guard    sign-off     -3.7      -3.8      n/a     
 R11   795acc0, recovery, 10 ps guard   sign-off     +2.7      0.0       +7.8      0        0         66.9%
 R12   1f17ea9, placer repairs back     sign-off     +13.3     0.0       +8.9      0        0         n/a
 R11   1f17ea9, recovery with mending   sign-off     +2.1      0.0       +8.9      0        0         n/a
+R13   9433ddd, release, closed         sign-off     +13.3     0.0       +8.9      0        0         66.7%
+R13   9433ddd, release, recovered      sign-off     +2.1      0.0       +8.9      0        0         66.7%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
