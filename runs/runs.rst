@@ -51,7 +51,7 @@ R12 come from sign-off runs of some checks alone (slack, electrical,
 frozen, power), and R13 gives the whole runs of the release. R10 changed
 the testbench alone and has no row.
 
-``make test`` from an empty build folder (``BUILD=build/ci_test``, RTL
-0a86595) ran all nine steps, from the model tests through routing, the
-routed layout check, the scan shift check, the equivalence proof and the
-early sign-off run, and passed in 14 min 30 s on 8 threads.
+``make test`` from a clean clone of commit 9d485fb, run as CI runs it
+(``.ci/run`` with an empty HOME), passed all ten steps, from the model
+tests through routing, the routed layout check, the scan shift check, the
+equivalence proof and the early sign-off run, in 11 min 15 s on 8 threads.
