@@ -305,6 +305,12 @@ Sign-off leakage_power_mw (TT)                     1.7913
 Sign-off power_mw (workload)                       95.84
 =============================== ================== ==================
 
+The stage stops after five rounds. A trial copy of it with a limit of 20
+rounds (not committed) ranked no swap in its sixth round and wrote the
+same recovered.def, byte for byte, so on this layout the recovery ran until
+no swap stood. The 12 swaps given back by the mending step were not tried
+again.
+
 The frozen check counted 20,047 cells resized, as many as the stage
 swapped, and none added, removed or moved, and no net rerouted. The
 leakage goal of the recovered configuration bounds leakage_power_mw at
