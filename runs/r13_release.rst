@@ -81,7 +81,7 @@ The project's own checks of the release run printed the following lines.
     vt mix: 88434 cells, SLVT 22.1%, RVT 53.9%: pass          (closed layout)
     vt mix: 88434 cells, SLVT 9.1%, RVT 68.9%: pass           (recovered layout)
     scan: every chain delivered its pattern                   (recovered netlist)
-    equivalence: eqcheck exit 0                               (recovered netlist)
+    equivalence: proved, exit 0                               (recovered netlist)
     PASS xcheck
     PASS seed 1 ... PASS seed 6                               (random start)
 
