@@ -164,7 +164,7 @@ Offset   Register     Access  Content
 ======= ========= ======= ===========================================
 Bits    Field     Reset   Meaning
 ======= ========= ======= ===========================================
-7:0     VERSION   0x01    design version
+7:0     VERSION   0x02    design version (0x01 in release 1.0)
 15:8    LANES     LANES   number of lanes (8 or 16)
 31:16             0       reserved
 ======= ========= ======= ===========================================
@@ -285,13 +285,23 @@ Frame bits   Field        Meaning
 30:20        I12          i1,2 combinatorial beam index
 34:32        I13_0        i1,3 of layer 0
 38:36        I13_1        i1,3 of layer 1
+63:60        SEQ          frame sequence number, modulo 16
 87:64        K1_0         k1 of layer 0, coefficient i at bits 64 + 3i
 111:88       K1_1         k1 of layer 1, coefficient i at bits 88 + 3i
 ============ ============ ==================================================
 
-When VALID is 0 only bits 14:0 can be non-zero. At rank 1 I13_1, K1_1 and
+When VALID is 0 only bits 14:0 and SEQ can be non-zero. At rank 1 I13_1, K1_1 and
 every layer-1 subband field are zero. The k1 field of a coefficient index
 of 2L or more is zero.
+
+SEQ is the number of frames whose last word has been sent since the last
+core reset, modulo 16. The first frame after a core reset carries 0, the
+next 1, and 15 is followed by 0. Every frame counts, whether VALID is 1 or
+0. The count advances at the rising edge at which word 15 is loaded onto
+the port, so it advances only for a frame that is sent whole. A core reset
+clears it, and a frame that the core reset cuts off is therefore not
+counted. An AXI reset alone leaves it unchanged. SEQ is new in release
+1.1, and in release 1.0 these bits are reserved and zero.
 
 5.2 Subband fields
 ------------------
@@ -321,9 +331,9 @@ The frame ends at bit 1023 with subband 18 of layer 1.
 The outcome of every pair of requests that can meet on one address or
 resource is given in the following table.
 
-===================================================== ==========================================================================
+===================================================== ================================================================================================
 Requests                                              Outcome
-===================================================== ==========================================================================
+===================================================== ================================================================================================
 START while PENDING, BUSY or CORE_RESET               ignored, START_IGNORED set
 Two STARTs on consecutive axi_clk cycles              one report, one START_IGNORED
 START and a core reset                                a START taken by the core before its logic enters reset is aborted; PENDING clears and ABORTED sets
@@ -337,5 +347,6 @@ Covariance read and write on one bank                 the read takes every secon
 Eigenvector read and write                            never on one bank, because writes go to the unlocked slot
 Report without a valid buffer and an arriving set     the report reads nothing of that kind; the set is written normally
 Done event during an AXI reset                        dropped; BUSY shows the state after the reset
-Core reset during a report                            rpt_valid drops without rpt_last; locks and valid flags clear
-===================================================== ==========================================================================
+Core reset during a report                            rpt_valid drops without rpt_last; locks and valid flags clear; SEQ of the next frame is 0
+Core reset at the edge that loads word 15             the reset wins: word 15 is not sent and SEQ of the next frame is 0
+===================================================== ================================================================================================

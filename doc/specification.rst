@@ -733,3 +733,19 @@ so that this fits. ``u_quant`` outputs zero fields for layer 1 at rank 1 and
 for coefficient indices of 2L or more. ``u_pack`` forms the header and i1,2
 from the configuration and ``sel_*``, and zeroes every field but the flags,
 carrier and configuration when ``report_valid`` is 0.
+
+11. Revision history
+====================
+
+The releases of the block are listed in the following table. Release 1.1
+is made as an engineering change on the routed database of release 1.0,
+as described in the Piestewa-CSI release 1.1 engineering change.
+
+======= ========== ==========================================================
+Release VERSION    Change
+======= ========== ==========================================================
+1.0     0x01       first release
+1.1     0x02       frame bits 63:60 carry SEQ, the frame sequence number
+                   (interface specification, section 5.1), and spare cells
+                   are added for later metal-only changes
+======= ========== ==========================================================
