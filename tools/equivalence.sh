@@ -39,8 +39,9 @@ gatesyn ref --top "$DESIGN_TOP" "${libraries[@]}" "${removed[@]}" \
     --threads "$THREADS" --findings "$inputs/findings.txt" -o "$inputs/ref.v" \
     $RTL_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-# Copy of the netlist without the scan outputs, which become inner wires
-python3 - "$netlist" "$inputs/net.v" $EQUIVALENCE_REMOVED_PORTS <<'EOF'
+# Copy of a netlist without the scan outputs, which become inner wires
+strip_ports() {
+python3 - "$1" "$2" $EQUIVALENCE_REMOVED_PORTS <<'EOF'
 import re
 import sys
 
@@ -57,6 +58,17 @@ for port in ports:
 header = re.sub(r",\s*\)\s*;$", ");", header)
 open(target, "w").write(header + body)
 EOF
+}
+strip_ports "$netlist" "$inputs/net.v" || exit 1
+
+# EQUIVALENCE_GOLDEN names a netlist that takes the reference's place, for
+# a layout netlist against its own synthesis. The reference run still gives
+# the list of boxes.
+hints="['in/stages']"
+if [ -n "${EQUIVALENCE_GOLDEN:-}" ]; then
+    strip_ports "$EQUIVALENCE_GOLDEN" "$inputs/ref.v" || exit 1
+    hints="[]"
+fi
 
 cp -r "$stages" "$inputs/stages"
 
@@ -96,7 +108,7 @@ control_rule: off
 constants: {scan_en: 0, test_mode: 0}
 reset: {$EQUIVALENCE_RESETS}
 reset_cycles: $EQUIVALENCE_RESET_CYCLES
-hints: ['in/stages']
+hints: $hints
 budget_wall_s: $EQUIVALENCE_BUDGET_S
 threads: $THREADS
 report_json: 'report.json'
