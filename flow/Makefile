@@ -288,6 +288,7 @@ equivalence: $(BUILD)/route.odb
 # clocked process, so the zero-delay clock tree cannot race the data.
 SCAN_SIM     := $(BUILD)/scan_shift
 SCAN_NETLIST ?= $(BUILD)/route.v
+SCAN_CHAINS  ?= $(BUILD)/reports/scan_chains.txt
 SCAN_MODELS  := flow/checks/clock_gate_cell.sv \
                 $(foreach macro,$(MACROS),tb/models/$(macro).sv)
 
@@ -301,6 +302,6 @@ scan-check: $(SCAN_SIM)/cells.v $(BUILD)/route.odb
 	printf '%s\n' $(SCAN_SIM)/cells.v $(SCAN_MODELS) $(SCAN_SIM)/netlist.v \
 	    flow/checks/scan_shift_tb.sv > $(SCAN_SIM)/files.f
 	$(call GATE_SIMULATION,scan_shift_tb,$(SCAN_SIM)/files.f) \
-	    $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$3}' $(BUILD)/reports/scan_chains.txt) \
+	    $$(awk 'NR > 1 {printf "+length%d=%d ", $$1, $$3}' $(SCAN_CHAINS)) \
 	    > $(SCAN_SIM)/sim.log 2>&1; status=$$?; grep '^scan:' $(SCAN_SIM)/sim.log; \
 	    [ $$status -eq 0 ] && grep -q 'every chain delivered' $(SCAN_SIM)/sim.log

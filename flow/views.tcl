@@ -20,7 +20,8 @@ proc stamp {file open close purpose {copied 1}} {
     regsub {^(#|/\*)[^\n]*generated-by[^\n]*\n} $text {} text
     set rule [string repeat = 76]
     set lines [list "$open $rule" "$open [file tail $file]" "$open $purpose, from the $::database database"]
-    lappend lines "$open Written by 'make views'[expr {$copied ? ", copied to views/ by 'make views-commit'" : ""}]"
+    set target [expr {[info exists ::env(VIEW_TARGET)] ? $::env(VIEW_TARGET) : "views"}]
+    lappend lines "$open Written by 'make $target'[expr {$copied ? ", copied to views/ by 'make $target-commit'" : ""}]"
     lappend lines "$open $rule"
     set channel [open $file w]
     puts -nonewline $channel "[join $lines "$close\n"]$close\n$text"

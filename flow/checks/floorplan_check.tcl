@@ -330,10 +330,12 @@ for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
     puts [format "chain %d: %5d flops on %s" $chain $length $clock]
 }
 
+# Spare flops stay off the chains.
 set unchained 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && ![dict exists $chained [$inst getName]]} {
+    if {[string match SDF* $master] && ![dict exists $chained [$inst getName]] &&
+        ![string match spare_* [$inst getName]]} {
         incr unchained
     }
     if {[regexp {^DFF} $master] && ![string match DFFASRHQN* $master]} {
@@ -350,6 +352,79 @@ foreach inst [$block getInsts] {
 }
 if {$unchained} {
     fail "$unchained scan flops on no chain"
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spares are named spare_<island>_<kind>_<index>. An island stands at the
+# mean of its cells' centres, and every other standard cell must lie within
+# the reach of one. SPARES=1 makes a layout without spares fail.
+set spare_reach 25.0
+set spare_kinds [dict create]
+set island_sums [dict create]
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(i\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> island kind]} {
+        continue
+    }
+    incr spare_count
+    dict incr spare_kinds $kind
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[dict exists $island_sums $island]} {
+        lassign [dict get $island_sums $island] sum_x sum_y number
+        dict set island_sums $island [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr number]]
+    } else {
+        dict set island_sums $island [list $x $y 1]
+    }
+}
+
+if {!$spare_count} {
+    if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+        fail "no spare cells"
+    } else {
+        puts "spares: none, island reach not checked"
+    }
+} else {
+    set centres [dict values [dict map {island sums} $island_sums {
+        lassign $sums sum_x sum_y number
+        list [expr {$sum_x / $number}] [expr {$sum_y / $number}]
+    }]]
+    set farthest 0.0
+    set farthest_cell ""
+    set beyond 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] ||
+            [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest 1e9
+        foreach centre $centres {
+            lassign $centre island_x island_y
+            set nearest [expr {min($nearest, hypot($x - $island_x, $y - $island_y))}]
+        }
+        if {$nearest > $spare_reach} {
+            incr beyond
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [$inst getName]
+        }
+    }
+    puts [format "spares: %d cells in %d islands, farthest cell %.2f um from an island (%s)" \
+        $spare_count [dict size $island_sums] $farthest $farthest_cell]
+    puts "spares: [join [lmap {kind count} [lsort -stride 2 $spare_kinds] { list $kind $count }] {, }]"
+    if {$beyond} {
+        fail [format "%d cells farther than %.0f um from a spare island, up to %.2f um (%s)" \
+            $beyond $spare_reach $farthest $farthest_cell]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -15,13 +15,18 @@ read_def $::env(DEF)
 # Count
 # ----------------------------------------------------------------------------
 
-# Taps, fill and decap are left out, as are the macros.
+# Taps, fill and decap are left out, as are the macros. Spare cells count
+# like any other.
 set counts [dict create SL 0 L 0 R 0]
 set other 0
+set spares [dict create SL 0 L 0 R 0 other 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
         continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        dict incr spares [expr {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour] ? $flavour : "other"}]
     }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
         dict incr counts $flavour
@@ -44,6 +49,8 @@ foreach flavour {SL L R} name {SLVT LVT RVT} {
     set share($name) [expr {100.0 * [dict get $counts $flavour] / $total}]
     puts [format "%-5s %7d cells %6.1f%%" $name [dict get $counts $flavour] $share($name)]
 }
+puts [format "spares %7d cells, SLVT %d, LVT %d, RVT %d" [tcl::mathop::+ {*}[dict values $spares]] \
+    [dict get $spares SL] [dict get $spares L] [dict get $spares R]]
 if {$other} {
     puts "FAIL $other cells of no known flavour"
     incr failures
