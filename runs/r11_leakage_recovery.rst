@@ -253,8 +253,10 @@ Of the 81 uW saved at TT, the banks' 1.676 mW is unchanged, so the
 standard cells' part fell from about 0.200 mW to 0.119 mW (-40%), as the
 stage's own figures show (-40.1%).
 
-Sign-off power on the workload from the whole run of the recovered
-database: *to be filled from that run* (power_mw, leakage_power_mw).
+The release run of record R13 signed off the recovery of the later
+layout of section 5. It gave 95.84 mW of power on the workload and
+1.791 mW of leakage at TT on the recovered database, against 96.45 mW and
+1.886 mW on its closed layout (record R13, section 3).
 
 5. Recovery of the layout of 1f17ea9
 ====================================
