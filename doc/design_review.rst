@@ -114,3 +114,42 @@ L7   The status said DRC found nothing beyond     low      the windows and the t
      the 435 windows and that the macros have
      typical views only
 ==== ============================================ ======== ============================================ ========================================
+
+3. Release 1.1
+==============
+
+The change of release 1.1 (frame sequence number and VERSION 0x02, made
+as an ECO on the recovered database with spare cells, as described in the
+Piestewa-CSI release 1.1 engineering change) was read against the
+requirements before the patch was made, with concrete cases worked through
+the change, the ECO plan, the RTL of release 1.0 and its database. The
+findings that held are given in the following table.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+E1   Spare scan flops are on no chain, and the    high     spares are named spare_*; the check leaves   eco-flow-check on the ECO database,
+     floorplan check fails every scan flop on no           them out of the chain rules, counts them by  fault spare_islands_too_far (R14)
+     chain                                                 kind and checks their reach
+E2   A spare flop with its clock pin tied low     high     none needed: sign-off's constrained check    constrained check of the ECO sign-off
+     shows as an unclocked register pin in the             passed all 19 items with the 208 spare       (R14)
+     timer's setup check, which the constrained            flops tied low, so they stay off the clock
+     check of sign-off reads                               trees as the request asks
+E3   Fill cells removed for the ECO cells and     high     none needed: a trial of the frozen check     frozen check of the ECO sign-off (R14)
+     spares would count as removed start cells             with one fill cell taken out of the start
+     in the frozen placement check                         database reported 0 changes, so fill is
+                                                           not a start cell there
+E4   The VERSION change is reached only when the  medium   patterns drawn with a biased chance per bus  cone report and eco-insert-equivalence
+     12-bit read address is 0x000, so 1,024                and word; the netlist after the transfer is  (R14): the first transfer without the
+     uniform random patterns miss it about 94%             proved against the synthesis of the patched  bias missed it, as the case says
+     of the time and the old read data is kept             RTL before placement
+E5   No bench run sends 16 frames between core    medium   a sequence test of 18 back-to-back reports   reset_core run (the bench takes at most
+     resets, so a 3-bit or saturating count                with invalid ones among them, a wrap on an   twelve runs, so the test is part of it);
+     passes                                                invalid frame, an AXI reset, and a core      fails on a 3-bit count and on the RTL
+                                                           reset in mid-frame                           of release 1.0
+E6   The plan named no CI step, run time or own   low      section 5 of the engineering change          make test (eco-bench), make signoff
+     checks of the ECO database                            document
+E7   The request put the new flops on u_pack's    low      they take the leaf of the nearest scan flop  clocks and slack checks of the ECO
+     own gated clock, which release 1.0 does not           of u_pack                                    sign-off (R14)
+     have: u_pack is clocked by core_clk leaves
+==== ============================================ ======== ============================================ ========================================

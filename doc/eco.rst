@@ -55,25 +55,31 @@ sequence of scripted stages, each of which saves its database.
    The result is the reference netlist of the ECO's equivalence check.
 2. Cone transfer. The registers of both netlists are matched by name.
    Each register input of the new netlist is compared with that of the
-   database by simulation with random values on the register outputs,
-   ports and macro outputs. A register whose input differs, and a register
-   that only the new netlist has, is changed. The fan-in cone of each
-   changed register is taken from the new netlist back to registers,
-   ports and macro outputs, and wherever a net of the cone has the same
-   simulated values as a net of the database, the database's net is used
-   and the cone stops there. Every cell and net that the database already
-   has keeps its name. New cells and nets are named with the prefix
-   ``eco_``.
+   database by simulation on 4,096 patterns of values on the register
+   outputs, ports and macro outputs. Each word of 64 patterns of a bus is
+   drawn with a chance of a one between 1/256 and 255/256, so that a
+   decode of a whole bus, such as one register address, is also reached.
+   A register whose input differs, and a register that only the new
+   netlist has, is changed. The fan-in cone of each changed register is
+   taken from the new netlist back to registers, ports and macro outputs,
+   and wherever a net of the cone has the same simulated values as a net
+   of the database, no deeper in logic than the new netlist's, the
+   database's net is used and the cone stops there. Nets of the changed
+   register's old cone are taken first, then the shallowest and nearest.
+   A port is taken at the output of its input buffer. Cells of the old
+   cone that drive nothing afterwards are removed. Every cell and net
+   that the database already has keeps its name. New cells and nets are
+   named with the prefix ``eco_``. The netlist after the transfer is
+   proved against the synthesis of the patched RTL before placement.
 3. Placement. Each new cell is placed at the mean position of the pins
    that it connects to, and legalized into free sites with every base cell
    locked. Filler cells are removed before and inserted again after.
 4. Scan. The new registers become scan flip-flops of the kit's RVT flavour.
    ``u_pack`` has no clock gate in release 1.0: its registers are clocked
-   by leaf nets of the core_clk tree. The new flip-flops take the leaf net
-   of the ``rpt_data[63:60]`` flip-flops. They join the chain that passes
-   nearest to them in ``u_pack`` (chains 4 to 6), between two flip-flops
-   that are adjacent in that chain, and the chain table of the ECO
-   database gives the new lengths for the scan shift check.
+   by leaf nets of the core_clk tree. Each new flip-flop takes the clock
+   leaf and scan enable of the nearest scan flip-flop of ``u_pack`` and
+   joins that flip-flop's chain just ahead of it. The chain table of the
+   ECO database gives the new lengths for the scan shift check.
 5. Spare cells. Islands of spare cells are spread over the standard-cell
    rows, about 1% of the cells in all, so that every standard cell lies
    within about 25 um of an island. Each island holds scan flip-flops,
@@ -87,8 +93,14 @@ sequence of scripted stages, each of which saves its database.
    Fill, extraction and the netlist follow.
 7. Closure. Setup and hold are timed at SS and FF in modes func and shift
    with the guards of the leakage recovery (10 ps of setup, 9 ps of hold).
-   Each new cell starts in RVT and takes LVT or SLVT only where a path
-   through it misses the guard. Hold misses are mended with delay cells.
+   A path through a new cell must keep both guards. Any other path may
+   not fall under the guard, or under its slack after the leakage
+   recovery where that was lower already (func at SS: 3.60 ps of setup,
+   func at FF: 5.75 ps of hold, in the recovery's own timing). Each new
+   cell starts in RVT, and the cells of a path under its floor move one
+   flavour faster in each round, new cells first, then one cell of the
+   database a round. A swap that puts a hold path under its floor is
+   taken back. No hold path needed mending.
 
 4. Sign-off
 ===========
@@ -107,3 +119,36 @@ The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) of
 release 1.1 are built from the ECO database. The committed LEF and Liberty
 of release 1.1 are held by the ECO configuration, and those of release
 1.0 by its own.
+
+5. Tests and make targets
+=========================
+
+The patched sources are checked at every landing. ``make test`` runs
+``make eco-bench``, which applies the patch and runs sign-off's lock,
+design and bench checks of the ECO configuration on the patched RTL and
+testbench. The ECO stage needs the recovered database, which ``make
+test`` does not build, so the stage and its checks run in ``make signoff``
+alone. The targets are listed in the following table.
+
+========================== ==================================================
+Target                     Action
+========================== ==================================================
+eco-source                 copies the sources and applies the patch
+eco-synth                  synthesizes the patched RTL
+eco-cones                  finds the changed cones (eco/cones.py)
+eco-insert                 inserts, places and stitches the new cells
+eco-spares                 adds the spare islands
+eco-route                  routes the changed nets, fills, extracts
+eco-close                  closes setup and hold, writes the ECO database
+eco-gds, eco-views         GDS and hand-off views of the ECO database
+eco-views-commit           copies LEF and Liberty to views/release_1_1
+eco-checks                 the own checks of the ECO database
+doc/eco_spares.png         the picture of the spare islands
+========================== ==================================================
+
+The own checks of the ECO database are the equivalence of the netlist
+after the transfer and of the final netlist with the synthesis of the
+patched RTL, and of that synthesis with the patched RTL, the floorplan
+check with the spares, the Vt-mix check, the scan shift simulation
+through the new chain lengths, and the four-state and random-start runs of
+the patched bench.

@@ -14,6 +14,21 @@ csi_engine,setup_slack_ns,0.013257
 csi_engine,synth_cells,80041
 csi_engine,timed_endpoints,61877
 csi_engine,wire_length_um,509704
+csi_engine_eco,bench_report_cycles,3000
+csi_engine_eco,cell_area_um2,13480.5
+csi_engine_eco,core_area_um2,39423.7
+csi_engine_eco,die_area_um2,40339.4
+csi_engine_eco,die_aspect,2
+csi_engine_eco,excepted_endpoints,16
+csi_engine_eco,exceptions,9
+csi_engine_eco,hold_slack_ns,0.008927
+csi_engine_eco,max_delays_ns,2.0345
+csi_engine_eco,period_ns,0.678168
+csi_engine_eco,power_mw,95.8581
+csi_engine_eco,setup_slack_ns,0.002024
+csi_engine_eco,synth_cells,78857
+csi_engine_eco,timed_endpoints,61893
+csi_engine_eco,wire_length_um,512633
 csi_engine_recovered,bench_report_cycles,3000
 csi_engine_recovered,cell_area_um2,13331
 csi_engine_recovered,core_area_um2,39423.7

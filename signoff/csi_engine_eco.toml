@@ -27,18 +27,15 @@ gds   = "$build/eco/final.gds"
 start  = "$build/recovered.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9"]
+# The placement check counts moved and removed start cells. The only ones
+# are the cells of the old cones that the new cones left without a load.
 except = [
-    # Cells of the changed cones, their tie cells and the new registers
-    "eco_*", "u_pack.frame_count*",
-    # Cells of the old cones that the new cones left without a load
     "u_pack._5724_", "u_pack._5723_", "u_pack._5720_", "u_pack._5717_", "u_pack._5716_",
     "u_pack._6589_", "u_pack._6588_", "u_pack._6587_", "u_pack._5707_",
     "u_axi._201_", "u_axi._200_", "u_axi._160_", "u_axi._199_", "u_axi._270_",
     "u_axi._269_", "u_axi._268_", "u_axi._197_",
-    # Spare cells and their tie cells
-    "spare_*",
 ]
-reason = "the ECO adds the cells of the changed cones and the spare islands in free sites, removes the old cones' cells that drive nothing, and moves no other cell; the power grid on M8 and M9 stays as it is"
+reason = "the ECO removes the cells of the old cones of rpt_data[63:60] and s_axi_rdata[1:0] that the new cones left without a load; it adds the new cones, the new registers and the spare islands in free sites, and moves no cell"
 
 # ----------------------------------------------------------------------------
 # Views of release 1.1
@@ -70,3 +67,37 @@ build   = "tclsh tests/faults/spare_island_move.tcl $build/eco/final.def i05 i10
 command = "make eco-flow-check BUILD=$build -o $build/eco/final.odb"
 says    = "farther than 25 um from a spare island"
 needs   = ["$build/eco/final.def"]
+
+# ----------------------------------------------------------------------------
+# Bounds of the change
+# ----------------------------------------------------------------------------
+
+# Each bound is the figure that the ECO reached (record R14), so that a
+# later run that grows the change fails. The cells added are 59 of the new
+# cones and 936 spares, and the cells resized are 24 of the database that
+# the closure moved to a faster flavour.
+[[goal]]
+figure = "cells_added"
+max    = 995
+
+[[goal]]
+figure = "cells_removed"
+max    = 17
+
+[[goal]]
+figure = "cells_resized"
+max    = 24
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 453
+
+# Leakage at sign-off's power corner (1.7919 mW, against 1.791 mW of the
+# recovered database of release 1.0)
+[[goal]]
+figure = "leakage_power_mw"
+max    = 1.792
