@@ -20,7 +20,7 @@ include eco/release.mk
 # The flow runs at full size through detailed routing, and its routed
 # netlist is proved against the RTL.
 TEST_STEPS := model units xcheck function route flow-check route-check scan-check equivalence early \
-              eco-bench
+              eco-units eco-bench
 
 test:
 	@passed=0; failed=0; \

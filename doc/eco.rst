@@ -110,9 +110,14 @@ which includes the same locked limits. Its equivalence check compares the
 database with the resynthesized patched RTL, and its rtl check with the
 patched RTL. Its [frozen] table starts from the recovered database of
 release 1.0 and keeps the ports, pin shapes and order, the outline, the
-placement of every base cell, and the power grid on M8 and M9. Its
-``except`` names the ECO cells and the spare cells, each group with its
-reason. Its own goals bound the cells added and resized, the nets rerouted
+placement of every base cell, and the power grid on M8 and M9. The
+placement item counts the cells of the start database that moved or are
+gone, so the cells that the ECO adds, the cells of the new cones and the
+spare islands, are no items of it: entries naming them matched nothing, and
+sign-off fails an ``except`` entry that matches nothing. The ``except``
+list therefore names only the 17 cells of the old cones that the ECO
+removed, with that reason, and the added cells are bounded by the goals
+below. Its own goals bound the cells added and resized, the nets rerouted
 and the leakage at TT at the figures that the ECO reached.
 
 The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) of
@@ -124,9 +129,12 @@ of release 1.1 are held by the ECO configuration, and those of release
 =========================
 
 The patched sources are checked at every landing. ``make test`` runs
-``make eco-bench``, which applies the patch and runs sign-off's lock,
-design and bench checks of the ECO configuration on the patched RTL and
-testbench. The ECO stage needs the recovered database, which ``make
+``make eco-units``, which applies the patch and runs the model tests and
+the unit benches of the patched copy, and ``make eco-bench``, which runs
+sign-off's lock, design and bench checks of the ECO configuration on the
+patched RTL and testbench. The patched control and quantizer benches fail
+on the RTL of release 1.0 (two failing runs each, seen when both units'
+RTL of release 1.0 was put into a patched copy). The ECO stage needs the recovered database, which ``make
 test`` does not build, so the stage and its checks run in ``make signoff``
 alone. The targets are listed in the following table.
 
@@ -143,6 +151,7 @@ eco-close                  closes setup and hold, writes the ECO database
 eco-gds, eco-views         GDS and hand-off views of the ECO database
 eco-views-commit           copies LEF and Liberty to views/release_1_1
 eco-checks                 the own checks of the ECO database
+eco-units                  model tests and unit benches of the patched copy
 doc/eco_spares.png         the picture of the spare islands
 ========================== ==================================================
 

@@ -18,7 +18,7 @@ ECO_HOLDS := --hold scan_en=0 --hold test_mode=0 --ignore-output 'scan_out*'
 
 export ECO_DIR
 
-.PHONY: eco-synth-equivalence eco-source eco-synth eco-cones eco-insert eco-spares eco-route eco-close eco eco-gds \
+.PHONY: eco-units eco-synth-equivalence eco-source eco-synth eco-cones eco-insert eco-spares eco-route eco-close eco eco-gds \
         eco-views eco-views-commit eco-checks eco-flow-check eco-vt-check eco-scan-check \
         eco-equivalence eco-insert-equivalence eco-xcheck eco-random-start eco-bench doc/eco_spares.png
 
@@ -236,6 +236,15 @@ eco-xcheck: $(ECO_DESIGN)
 
 eco-random-start: $(ECO_DESIGN)
 	OUT=$(abspath $(ECO_DIR))/tb/random_start $(ECO_SOURCE)/tb/scripts/random_start.sh
+
+# The model tests and the unit benches of the patched sources, in the
+# patched copy, with their outputs under it
+eco-units: $(ECO_DESIGN)
+	cd $(ECO_SOURCE) && python3 -m unittest discover -s tests/model
+	cd $(ECO_SOURCE) && tests/unit/control/run.sh
+	cd $(ECO_SOURCE) && SIMULATOR='$(SIMULATOR_LANES)' tests/unit/engine/run_tests.sh
+	cd $(ECO_SOURCE) && tests/unit/engine/run_tests.sh
+	cd $(ECO_SOURCE) && tests/unit/quant/run.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off groups of the ECO configuration
