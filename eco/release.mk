@@ -18,7 +18,7 @@ ECO_HOLDS := --hold scan_en=0 --hold test_mode=0 --ignore-output 'scan_out*'
 
 export ECO_DIR
 
-.PHONY: eco-units eco-synth-equivalence eco-source eco-synth eco-cones eco-insert eco-spares eco-route eco-close eco eco-gds \
+.PHONY: eco-units eco-views-compare eco-synth-equivalence eco-source eco-synth eco-cones eco-insert eco-spares eco-route eco-close eco eco-gds \
         eco-views eco-views-commit eco-checks eco-flow-check eco-vt-check eco-scan-check \
         eco-equivalence eco-insert-equivalence eco-xcheck eco-random-start eco-bench doc/eco_spares.png
 
@@ -245,6 +245,12 @@ eco-units: $(ECO_DESIGN)
 	cd $(ECO_SOURCE) && SIMULATOR='$(SIMULATOR_LANES)' tests/unit/engine/run_tests.sh
 	cd $(ECO_SOURCE) && tests/unit/engine/run_tests.sh
 	cd $(ECO_SOURCE) && tests/unit/quant/run.sh
+
+# How far each timing arc of the committed models moved from release 1.0
+# to release 1.1, at both corners (integration notes, release 1.1)
+eco-views-compare:
+	python3 eco/compare_liberty.py views/$(DESIGN_TOP)_ss.lib views/release_1_1/$(DESIGN_TOP)_ss.lib
+	python3 eco/compare_liberty.py views/$(DESIGN_TOP)_ff.lib views/release_1_1/$(DESIGN_TOP)_ff.lib
 
 # ----------------------------------------------------------------------------
 # Sign-off groups of the ECO configuration
