@@ -20,14 +20,23 @@ the south edge. The ports and the register map are given in the
 Piestewa-CSI interface specification, and the function in the Piestewa-CSI
 specification.
 
-The hand-off is the recovered database, which is the closed layout after
-the leakage recovery by Vt swaps. The recovery changes cell flavours only,
+The hand-off of release 1.1 is the ECO database: the recovered database
+of release 1.0 with the frame sequence number, VERSION 0x02 and spare
+cells added by an engineering change, which moves no cell of release 1.0
+and keeps its pins, outline and power grid. Section 9 gives what release
+1.1 changes for the chip, from the release run of the run record "R14:
+release 1.1, frame sequence ECO and spare cells, whole sign-off". Sections
+2 to 8 describe release 1.0 and hold for release 1.1 apart from what
+section 9 lists.
+
+The hand-off of release 1.0 is the recovered database, which is the
+closed layout after the leakage recovery by Vt swaps. The recovery changes cell flavours only,
 so the outline, the pins, the placement and the wiring are those of the
 closed layout. The closed layout is that of commit 1f17ea9, with the
 placement described in the run record "R12: placed cells by origin", and
 its recovery is described in the run record "R11: leakage recovery on the
-final database", section 5. Both databases are in the build folder
-``build/closed``. The release run of the run record "R13: release 1.0,
+final database", section 5. Both databases were built in the build
+folder ``build/closed``. The release run of the run record "R13: release 1.0,
 whole sign-off of both layouts" (``make signoff SIGNOFF_ARGS=--release``
 from a clean checkout of commit 9433ddd) built the same closed and
 recovered layouts, byte for byte, and ran sign-off on both.
@@ -497,8 +506,135 @@ period, while sign-off's worst setup slack is +2.1 ps. The per-port figures
 are in ``build/closed/views/ports_ss/compare.tsv`` and
 ``build/closed/views/ports_ff/compare.tsv``.
 
-9. What was not checked
-=======================
+9. Release 1.1
+==============
+
+9.1 Function
+------------
+
+* Frame word 0 carries SEQ in bits 63:60, the first beat's
+  ``rpt_data[63:60]``, which were reserved and zero in release 1.0
+  (Piestewa-CSI interface specification, section 5.1). SEQ is the number of
+  frames whose last word has been sent since the last core reset, modulo
+  16: the first frame after a core reset carries 0, and 15 is followed by
+  0. Frames with VALID 0 count too. A frame that a core reset cuts off is
+  not counted, and an AXI reset alone leaves the count. The uplink encoder
+  sees a lost report as a step of more than one and a repeated report as a
+  step of zero, both modulo 16.
+* ID.VERSION reads 0x02 (0x01 in release 1.0), so software can tell the
+  two releases apart.
+* Nothing else changes at the ports: the same ports, pin shapes and
+  positions, outline and power grid. The committed abstract of release 1.1
+  differs from that of release 1.0 only in its banner lines.
+
+9.2 Scan
+--------
+
+The four new registers, ``u_pack.frame_count[0:3]``, are scan flip-flops
+on chain 5, which grows from 2,097 to 2,101 flip-flops. The chain's first
+and last flip-flop stay, and its output stays inverted, since its length
+stays odd. The other chains of section 6 are unchanged. The new flip-flops
+stand ahead of u_pack.field[6][21], u_pack.field[9][2] and (two of them)
+u_pack.field[17][1] in the chain (run record R14, section 3). In the
+release run of R14 mode shift closed with +3,412.6 ps of setup slack at
+SS and +8.9 ps of hold slack at FF, and ``make eco-scan-check`` flushed
+every chain of the ECO netlist.
+
+9.3 Timing views
+----------------
+
+The LEF and the Liberty models of release 1.1 are kept in
+``views/release_1_1/``, and those of release 1.0 stay in ``views/``.
+``make eco-views BUILD=<folder>`` writes all the views of release 1.1 (GDS,
+LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) under
+``<folder>/eco/views`` from the ECO database, as section 8.1 describes for
+release 1.0, and ``make eco-views-commit`` copies the LEF and both Liberty
+files to ``views/release_1_1/``. The ECO configuration of sign-off holds
+the committed copies to the ones that it rebuilds.
+
+``make eco-views-compare`` sets each timing arc of the release 1.1 models
+beside that of release 1.0. Of 1,684 tables at each corner, 51 at SS and
+41 at FF moved by more than 2 ps, all of them on the read side of the AXI
+port, where the VERSION decode now reads the whole read address. The
+changes are given in the following table in ps: where two figures are
+given, they are the largest table entry in release 1.0 and in release 1.1,
+and where one is given, it is the largest change of the smallest or the
+largest entry of a table.
+
+======================== ================== =================== ===================
+Pin                      Arc                SS, 1.0 to 1.1      FF, 1.0 to 1.1
+======================== ================== =================== ===================
+s_axi_araddr[9]          setup              194.7 to 301.9      65.2 to 112.9
+s_axi_araddr[4]          setup              254.0 to 321.3      88.7 to 120.3
+s_axi_araddr[6:8,10,11]  setup              up to +52.4         up to +22.5
+s_axi_araddr[0:3,5]      setup              up to +24           up to +11
+s_axi_araddr[2:5,10,11]  hold               -26.7 to +29.6      -13.6 to +14.1
+s_axi_rdata[1]           clock to output    +15.5 (712.2 to     +6.1 (364.2 to
+                                            727.1)              370.0)
+s_axi_rdata[0], [11]     clock to output    up to +3.3          under 2
+axi_clk                  minimum period     719.0 to 726.0      375.8 to 380.1
+======================== ================== =================== ===================
+
+The constraints of release 1.0 still hold: sign-off of the ECO database
+met the same port budgets (section 4.2). The worst read-address path that
+sign-off lists at SS went from +29.5 ps to +23.9 ps of setup slack (to
+u_axi.s_axi_rdata[12]), and the new VERSION paths read +48.5 ps
+(s_axi_rdata[1]) and +78.2 ps (s_axi_rdata[0]). The minimum period of axi_clk
+stays far under its 1,356.3 ps. A chip that timed release 1.0 against its
+models must time the read-address inputs again with the models of release
+1.1.
+
+9.4 Spare cells
+---------------
+
+The ECO database holds 936 spare cells in 52 islands, 1.06% of the
+standard cells, so that a later fix can be made in metal only. Every
+standard cell lies within 22.58 um of an island centre. The islands are
+shown below: the spare cells in red with a circle of 25 um around each
+island centre, the other standard cells in grey and the banks outlined in
+dark blue (``make doc/eco_spares.png``, from the ECO database).
+
+.. image:: eco_spares.png
+   :width: 700
+
+Each island ``iNN`` holds four SDFHx1 scan flip-flops, two INVx1, one
+BUFx2, two NAND2x1, two NOR2x1, one AOI21x1, one OAI21x1, two XOR2x1 and one
+AO22x1 (which, with an inverter on its select, serves as the 2:1
+multiplexer that the kit lacks), all RVT, and two TIELOx1 tie cells. The
+cells are named ``spare_iNN_<kind>_<k>``. Every input of a flip-flop, its
+clock included, is on the tie net ``spare_iNN_low_0`` of the tie cell
+``spare_iNN_tie_0``, and every input of the logic cells on
+``spare_iNN_low_1`` of ``spare_iNN_tie_1``. Every output is open. The
+spares are marked dont_touch, belong to no clock tree and no scan chain,
+and draw 125.7 nW of leakage at TT. A metal-only fix lifts dont_touch on
+the spares that it uses, takes their inputs off the tie net, and wires them
+in. A spare flip-flop taken into use must be clocked from a leaf of its
+clock tree and put into a scan chain by the same fix, or be listed as
+unscanned.
+
+9.5 Figures of the ECO database
+-------------------------------
+
+The main sign-off figures of the ECO database, from the release run of
+R14, are given in the following table beside those of the recovered
+database of release 1.0 in the same run.
+
+============================ ====================== ======================
+Figure                       Release 1.0            Release 1.1
+============================ ====================== ======================
+Setup slack, func, SS        +2.1 ps                +2.0 ps
+Hold slack, func, FF         +8.9 ps                +8.9 ps
+Setup slack, shift, SS       +3,416.4 ps            +3,412.6 ps
+Placed standard cells        88,434                 89,412 (936 spares)
+SLVT, RVT by count           9.1%, 68.9%            9.0%, 69.1%
+Leakage (TT)                 1.791 mW               1.792 mW
+Power on the workload (TT)   95.84 mW               95.86 mW
+IR drop VDD, VSS             1.53%, 2.15%           1.53%, 2.15%
+Utilization (cells, macros)  66.7%                  67.1%
+============================ ====================== ======================
+
+10. What was not checked
+========================
 
 The following items were not checked, or rest on estimates:
 
@@ -517,3 +653,8 @@ The following items were not checked, or rest on estimates:
   slack than the models (section 8.2) were not traced.
 * No timing model of mode shift is written, and the models do not time
   ``scan_en`` and ``test_mode``.
+* The port timing of the release 1.1 models was not set beside sign-off
+  as section 8.2 does for release 1.0 (``make views-ports`` was not run on
+  the ECO database); their arcs were compared with release 1.0's models
+  only (section 9.3).
+* No metal-only fix with the spare cells was tried.

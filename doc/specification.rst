@@ -17,7 +17,9 @@ polarizations, O1 = O2 = 4, up to L = 4 beams, rank 1 or 2 and 19 subbands.
 The block is one flat ASAP7 level named ``csi_engine``, clocked at
 1.47456 GHz, with thirteen SRAM macros. At 16 lanes it synthesizes to
 80,041 standard cells and places 88,434, against the planned 80,000
-(run records R08 and R12).
+(run records R08 and R12). Release 1.1 adds 42 cells net by its
+engineering change and 936 spare cells, and places 89,412 (run record
+R14).
 
 Channel estimation sends covariance and eigenvector sets on the west
 stream, and the block stores them in SRAM. On a START command a beam search
@@ -749,3 +751,8 @@ Release VERSION    Change
                    (interface specification, section 5.1), and spare cells
                    are added for later metal-only changes
 ======= ========== ==========================================================
+
+The change of release 1.1 adds 59 cells and removes 17 in the units u_pack
+and u_axi and at the input buffers of the read address, and adds 936 spare
+cells in 52 islands. The placed standard cells are 89,412, with 9.0% SLVT
+and 69.1% RVT (run record R14).

@@ -42,6 +42,8 @@ R12   1f17ea9, placer repairs back     sign-off     +13.3     0.0       +8.9    
 R11   1f17ea9, recovery with mending   sign-off     +2.1      0.0       +8.9      0        0         n/a
 R13   9433ddd, release, closed         sign-off     +13.3     0.0       +8.9      0        0         66.7%
 R13   9433ddd, release, recovered      sign-off     +2.1      0.0       +8.9      0        0         66.7%
+R14   df2e047, ECO before closure      ECO route    -161.3    n/a       +5.75     n/a      0         67.1%
+R14   df2e047, release, ECO database   sign-off     +2.0      0.0       +8.9      0        0         67.1%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -49,7 +51,11 @@ of reach. R06's first row has its hold figure from the removal check of
 mode shift, and its second row is the signed-off one. The rows of R11 and
 R12 come from sign-off runs of some checks alone (slack, electrical,
 frozen, power), and R13 gives the whole runs of the release. R10 changed
-the testbench alone and has no row.
+the testbench alone and has no row. R14's first row gives the ECO stage's
+own timing of the routed ECO database before its closure (hold at FF in
+that timing, which reads the recovered database's +8.9 ps of sign-off as
++5.75 ps), and its second the sign-off of release 1.1; its release run
+also gave the rows of R13 again, with the same figures.
 
 ``make test`` from a clean clone of commit 9d485fb, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all ten steps, from the model
