@@ -57,7 +57,11 @@ that timing, which reads the recovered database's +8.9 ps of sign-off as
 +5.75 ps), and its second the sign-off of release 1.1; its release run
 also gave the rows of R13 again, with the same figures.
 
-``make test`` from a clean clone of commit 9d485fb, run as CI runs it
-(``.ci/run`` with an empty HOME), passed all ten steps, from the model
+``make test`` from a clean clone of commit a1eab2f, run as CI runs it
+(``.ci/run`` with an empty HOME), passed all twelve steps, from the model
 tests through routing, the routed layout check, the scan shift check, the
-equivalence proof and the early sign-off run, in 11 min 15 s on 8 threads.
+equivalence proof, the early sign-off run, and the patched sources' model
+tests, unit benches and bench checks of release 1.1, in 14 min 16 s on 8
+threads. An earlier rehearsal on a clean clone of df2e047, without the
+step ``eco-units``, passed its eleven steps in 9 min 9 s on 7 threads,
+beside the release run of R14.
