@@ -331,3 +331,8 @@ record was written; their logs went with it. What they showed:
   not to the nearest spare of a needed kind.
 * No capture mode is timed, and the open items of release 1.0 (R13)
   remain.
+* A search for repeated code over the changes since release 1.0 found two
+  pairs worth sharing: the drawing set-up of eco/picture_spares.tcl and
+  flow/picture_units.tcl (18 lines), and the slack procedure of
+  eco/close.tcl and eco/recover.tcl (14 lines). They were left as they
+  are, so that the scripts of both releases stay as they ran.
