@@ -200,9 +200,9 @@ database:
 
 ::
 
-    equivalence: eqcheck exit 0      (netlist after the transfer vs synthesis of the patched RTL)
-    equivalence: eqcheck exit 0      (synthesis vs patched RTL)
-    equivalence: eqcheck exit 0      (final ECO netlist vs synthesis of the patched RTL)
+    equivalence: proved, exit 0      (netlist after the transfer vs synthesis of the patched RTL)
+    equivalence: proved, exit 0      (synthesis vs patched RTL)
+    equivalence: proved, exit 0      (final ECO netlist vs synthesis of the patched RTL)
     spares: 936 cells in 52 islands, farthest cell 22.58 um from an island
     floorplan check: pass            (utilization 67.1%, 8 chains, chain 5 2101 flops)
     vt mix: 89412 cells, SLVT 9.0%, RVT 69.1%: pass   (spares 936 RVT)
