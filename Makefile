@@ -10,6 +10,8 @@ SO_OUT := build/signoff
 include flow/Makefile
 include eco/eco.mk
 include eco/release.mk
+include eco/release_1_2_checks.mk
+include eco/release_1_2.mk
 
 .PHONY: test model units xcheck random_start bench function early signoff-early clean-signoff signoff
 
@@ -20,7 +22,7 @@ include eco/release.mk
 # The flow runs at full size through detailed routing, and its routed
 # netlist is proved against the RTL.
 TEST_STEPS := model units xcheck function route flow-check route-check scan-check equivalence early \
-              eco-units eco-bench
+              eco-units eco-bench metal-units metal-bench
 
 test:
 	@passed=0; failed=0; \
@@ -77,18 +79,18 @@ early: $(BUILD)/place.def
 # release bars.
 SIGNOFF_CHECKS  := flow-check route-check vt-check vt-check-recovered scan-check equivalence \
                    xcheck random_start
-SIGNOFF_CONFIGS := $(CONFIG) signoff/csi_engine_recovered.toml $(ECO_CONFIG)
+SIGNOFF_CONFIGS := $(CONFIG) signoff/csi_engine_recovered.toml $(ECO_CONFIG) $(METAL_CONFIG)
 SIGNOFF_ARGS    ?=
 HANDOFF_NETLIST := SCAN_NETLIST=$(BUILD)/recovered.v EQUIVALENCE_NETLIST=$(BUILD)/recovered.v
 
 # The closed layout's GDS is signed off as well as the recovered one's,
 # which the views bring. The release 1.1 ECO runs on the recovered
 # database, and its own checks and configuration follow those of 1.0.
-signoff: gds views doc/layout.png eco-gds eco-views doc/eco_spares.png
+signoff: gds views doc/layout.png eco-gds eco-views doc/eco_spares.png metal-gds metal-views
 	@failed=0; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS); do \
 	    echo "== make $$check"; \
-	    case $$check in eco-*) netlists= ;; *) netlists="$(HANDOFF_NETLIST)" ;; esac; \
+	    case $$check in eco-*|metal-*|fingerprint-*|spare-*) netlists= ;; *) netlists="$(HANDOFF_NETLIST)" ;; esac; \
 	    if $(MAKE) --no-print-directory $$check $$netlists; then :; \
 	    elif cat signoff/pending tb/pending 2>/dev/null | grep -q "^$$check "; then echo "== $$check open, as the pending list says"; \
 	    else failed=$$((failed + 1)); echo "== make $$check FAILED"; fi; \

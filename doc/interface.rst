@@ -164,7 +164,7 @@ Offset   Register     Access  Content
 ======= ========= ======= ===========================================
 Bits    Field     Reset   Meaning
 ======= ========= ======= ===========================================
-7:0     VERSION   0x02    design version (0x01 in release 1.0)
+7:0     VERSION   0x03    design version (0x01 in 1.0, 0x02 in 1.1)
 15:8    LANES     LANES   number of lanes (8 or 16)
 31:16             0       reserved
 ======= ========= ======= ===========================================
@@ -213,6 +213,7 @@ Bits    Field            Access  Meaning
 0       BUSY             RO      a report runs in the core (live)
 1       CORE_RESET       RO      the core logic is in reset (live)
 2       PENDING          RO      a START was accepted and has not ended in DONE or ABORTED
+7:4     NEXT_SEQ         RO      SEQ of the next frame, the frame count (live)
 8       DONE             W1C     a report's last word was sent
 9       ABORTED          W1C     a core reset ended a pending START
 10      START_IGNORED    W1C     a START was written while PENDING, BUSY or CORE_RESET
@@ -222,7 +223,17 @@ Bits    Field            Access  Meaning
 ======= ================ ======= ========================================================
 
 All other bits are reserved. PENDING clears when the done event arrives or
-when ABORTED is set. A flag that hardware sets in the same cycle as a W1C
+when ABORTED is set.
+
+NEXT_SEQ is the SEQ that the next frame on the east stream will carry
+(section 5.1): the number of frames sent whole since the last core reset,
+modulo 16. It advances at the core_clk edge that loads word 15 of a frame, a
+core reset clears it, and an AXI reset alone leaves it unchanged. Software
+that reads it after DONE knows the SEQ of the next report that it starts.
+Like COV_BUFFERS and EIG_BUFFERS, NEXT_SEQ reads 0 whenever CORE_RESET reads
+1. This includes the first edge of a core reset, at which the count itself
+has not yet cleared. It was added in release 1.2, and the bits read 0 in
+releases 1.0 and 1.1. A flag that hardware sets in the same cycle as a W1C
 write clears it stays set. Two events before a clear leave one flag.
 
 4.7 IRQ_ENABLE (0x010, RW)

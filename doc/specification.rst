@@ -741,7 +741,8 @@ carrier and configuration when ``report_valid`` is 0.
 
 The releases of the block are listed in the following table. Release 1.1
 is made as an engineering change on the routed database of release 1.0,
-as described in the Piestewa-CSI release 1.1 engineering change.
+as described in the Piestewa-CSI release 1.1 engineering change, and
+release 1.2 as a change on the spare cells of release 1.1.
 
 ======= ========== ==========================================================
 Release VERSION    Change
@@ -750,6 +751,9 @@ Release VERSION    Change
 1.1     0x02       frame bits 63:60 carry SEQ, the frame sequence number
                    (interface specification, section 5.1), and spare cells
                    are added for later metal-only changes
+1.2     0x03       STATUS bits 7:4 read NEXT_SEQ, the SEQ of the next frame
+                   (interface specification, section 4.6), built from spare
+                   cells of release 1.1
 ======= ========== ==========================================================
 
 The change of release 1.1 adds 59 cells and removes 17 in the units u_pack
