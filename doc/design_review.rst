@@ -153,3 +153,40 @@ E7   The request put the new flops on u_pack's    low      they take the leaf of
      own gated clock, which release 1.0 does not           of u_pack                                    sign-off (R14)
      have: u_pack is clocked by core_clk leaves
 ==== ============================================ ======== ============================================ ========================================
+
+4. Release 1.2
+==============
+
+The change of release 1.2 (NEXT_SEQ in STATUS bits 7:4 and VERSION 0x03,
+made on the spare cells of release 1.1) came with five findings of the
+plan's review. Each is given in the following table with its fix and the
+test or run that covers it.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+M1   A new term on a tight read-address path may  high     a timing trial maps the logic onto named     make metal-trial, run record R15: metal
+     not close with RVT spares tens of microns             spares and times it with placement           alone left STATUS[5], STATUS[6] and
+     away, and a release cannot pass with an               estimates corrected by the extraction of     VERSION bit 0 under the guard, and the
+     item open                                             release 1.1 before the database changes;     routed metal-only database missed by
+                                                           where metal alone misses the guard, the      4.48 ps; with the 9 swaps every endpoint
+                                                           spares on the failing paths take the         keeps its guard; README states the
+                                                           fastest flavour, and no other cell changes   base-layer change
+M2   The frozen start is this run's rebuild of    high     a committed fingerprint of every cell's      fingerprint check ahead of the metal
+     release 1.1, so a spare or filler one site            name, master, place and orientation (fill    stage and make metal-fingerprint; seen to
+     off would pass unseen                                 included), checked before the metal stage    fail by make fingerprint-fault and the
+                                                                                                        sign-off fault base_cell_moved
+M3   The floorplan check builds islands from      medium   reach per kind over the unused spares        make metal-spare-check (R15): after the
+     every spare, used or not, so it reports the           alone, with every bin beyond 25 um named     change the unused OAI21, AOI21, AO22,
+     same reach after spares are used                                                                   NAND2, NOR2 and BUF reach up to 42.15 um
+                                                                                                        near the AXI edge
+M4   The count clears one core edge after the     high     NEXT_SEQ is masked with the registered core  reset_core and reset_sweep runs read
+     core reset rises, so a read at that edge              reset in the clock bridge, as the buffer     STATUS at each axi_clk edge of a core
+     sees CORE_RESET at 1 with the old count               tables are                                   reset in both phases; a design without
+                                                                                                        the mask fails both and the control unit
+                                                                                                        bench
+M5   Tie nets are dont_touch as well as the       medium   the edit lifts a tie net's dont_touch for    make metal-spare-check: every unused
+     spares, so an edit of a tie net stops the             the one disconnection and restores it; only  spare keeps all inputs on its island's
+     stage, and a rule that strips every used              the used spares lose dont_touch; a constant  tie net and its dont_touch; seen to fail
+     spare's tie would float a tied input                  input of a used spare stays on its tie       by make spare-check-fault
+==== ============================================ ======== ============================================ ========================================

@@ -633,7 +633,98 @@ IR drop VDD, VSS             1.53%, 2.15%           1.53%, 2.15%
 Utilization (cells, macros)  66.7%                  67.1%
 ============================ ====================== ======================
 
-10. What was not checked
+10. Release 1.2
+===============
+
+10.1 Function
+-------------
+
+* STATUS bits 7:4 read NEXT_SEQ, the SEQ that the next frame will carry
+  (Piestewa-CSI interface specification, section 4.6). It is the frame
+  count of section 9.1: a core reset clears it, an AXI reset alone leaves
+  it, and it reads 0 whenever CORE_RESET reads 1, from the first edge of a
+  core reset on. Software that reads it after DONE knows the SEQ of the
+  next report that it starts. The bits read 0 in releases 1.0 and 1.1.
+* ID.VERSION reads 0x03 (0x02 in release 1.1, 0x01 in release 1.0).
+* Nothing else changes at the ports, and no register, scan flip-flop or
+  chain is added: the scan chains are those of release 1.1.
+
+10.2 How the change is made
+---------------------------
+
+Release 1.2 is built from 22 spare cells of release 1.1 and new wires on
+M2 to M7. No cell is added, removed or moved, fill stays as it is, and M8
+and M9 keep their wires. Nine of the 22 spares changed flavour from RVT to
+SLVT, which changes their implant layers: a timing trial before the change
+found three read data bits under the setup guard with metal alone, and the
+routed metal-only database missed one of them by 4.5 ps (run record R15).
+Release 1.2 is therefore not a metal-only change. Its masks differ from
+those of release 1.1 in M1 to M7, the vias between them, and the Vt
+implant of the nine cells named in R15.
+
+10.3 Timing views
+-----------------
+
+The LEF and the Liberty models of release 1.2 are kept in
+``views/release_1_2/``. ``make metal-views`` writes all its views (GDS,
+LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) under
+``<folder>/metal/views``, each Liberty model in a session of its own
+corner, and ``make metal-views-commit`` copies the LEF and both Liberty
+files. The abstract is unchanged but for its banner lines.
+
+``make metal-views-compare`` sets each timing arc of the release 1.2
+models beside that of release 1.1. Of 1,684 tables at each corner, 32 at
+SS and 26 at FF moved by more than 2 ps, all on the read side of the AXI
+port. The new spares load the read handshake and the output flip-flops of
+three read data bits. The largest moves are given in the following table
+in ps, as the largest table entry in release 1.1 and in release 1.2.
+
+======================== ================== =================== ===================
+Pin                      Arc                SS, 1.1 to 1.2      FF, 1.1 to 1.2
+======================== ================== =================== ===================
+s_axi_arvalid            setup              196.2 to 343.5      75.2 to 140.0
+s_axi_araddr[0:3]        setup              up to +47.4         up to +15.0
+s_axi_araddr[5], [9]     setup              up to +26.5         up to +13.9
+s_axi_araddr[6:8,10,11]  setup              up to +10.9         up to +5.8
+s_axi_rdata[5]           clock to output    710.6 to 754.4      363.8 to 379.4
+s_axi_rdata[7]           clock to output    705.7 to 738.9      362.1 to 375.1
+s_axi_rdata[4]           clock to output    713.3 to 727.9      349.2 to 354.1
+axi_clk                  minimum period     726.0 to 747.4      380.1 to 382.7
+======================== ================== =================== ===================
+
+Sign-off of release 1.2 met the port budgets of section 4.2. A chip that
+timed release 1.1 against its models must time the AXI read handshake and
+read data again with the models of release 1.2: ``s_axi_arvalid`` needs
+147 ps more setup at SS than in release 1.1.
+
+10.4 Spare cells left
+---------------------
+
+Of the 832 spare logic cells of release 1.1, 810 are left, with all their
+inputs on their island's tie net and dont_touch, and the 104 tie cells and
+208 spare flip-flops are all left. The used ones are on islands i44 to i47,
+next to the AXI port and the report packer. The unused spares of each kind
+reach every standard cell as given in the following table, from ``make
+metal-spare-check`` (release run of R15). The cells beyond 25 um lie near
+the AXI port at the north edge, where islands i44 and i45 gave their
+OAI21, AOI21, AO22, NAND2, NOR2 and BUF cells to this change, so the next
+fix there must reach further.
+
+======= ========== =============== ===============================
+Kind    Unused     Reach (um)      Farthest cell
+======= ========== =============== ===============================
+SDFH    208        20.62           in u_lane[7]
+INV     102        26.58           in u_lane[13], north edge
+BUF     50         41.88           north edge, x = 169 um
+NAND2   100        41.31           AXI output buffers
+NOR2    97         40.62           north edge, x = 201 um
+AOI21   50         41.42           AXI output buffers
+OAI21   50         42.15           AXI output buffers
+XOR2    103        21.31           west edge
+AO22    50         41.62           AXI clock delay cells
+======= ========== =============== ===============================
+
+11. What was not checked
 ========================
 
 The following items were not checked, or rest on estimates:

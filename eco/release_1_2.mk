@@ -23,7 +23,7 @@ METAL_SCRIPTS := eco/spare_edit.tcl eco/session.tcl flow/settings.tcl flow/kit.m
 export METAL_DIR
 
 .PHONY: metal-source metal-synth metal-map metal-trial metal-route metal metal-gds metal-views \
-        metal-views-commit metal-checks metal-fingerprint metal-flow-check metal-vt-check \
+        metal-views-compare metal-views-commit metal-checks metal-fingerprint metal-flow-check metal-vt-check \
         metal-scan-check metal-spare-check metal-equivalence metal-synth-equivalence metal-xcheck \
         metal-random-start metal-units metal-bench doc/metal_spares.png
 
@@ -188,6 +188,12 @@ $(METAL_VIEWS)/$(DESIGN_TOP)_%.sdc: $(METAL_DIR)/sums/views.sum
 	@mkdir -p $(METAL_VIEWS)
 	VIEW=sdc MODE=$* $(METAL_VIEW_ENV) $(LAYOUT) $(LAYOUT_LOG) $(METAL_DIR)/logs/views_$*.log flow/views.tcl > /dev/null \
 	    || (tail -20 $(METAL_DIR)/logs/views_$*.log; exit 1)
+
+# How far each timing arc moved from release 1.1 to release 1.2, at both
+# corners (integration notes, release 1.2)
+metal-views-compare:
+	python3 eco/compare_liberty.py views/release_1_1/$(DESIGN_TOP)_ss.lib views/release_1_2/$(DESIGN_TOP)_ss.lib
+	python3 eco/compare_liberty.py views/release_1_1/$(DESIGN_TOP)_ff.lib views/release_1_2/$(DESIGN_TOP)_ff.lib
 
 metal-views-commit: $(addprefix $(METAL_VIEWS)/,$(VIEW_COMMITTED))
 	@mkdir -p views/release_1_2

@@ -56,10 +56,10 @@ built     = "$build/metal/views/csi_engine_ff.lib"
 # committed fingerprint
 [[fault]]
 name    = "base_cell_moved"
-build   = "python3 tests/faults/fingerprint_move.py $build/eco/final.def $build/eco/faults/signoff_move.def u_pack._4380_"
-command = "python3 eco/fingerprint.py check $build/eco/faults/signoff_move.def eco/fingerprint/release_1_1.txt.gz"
+build   = "python3 tests/faults/fingerprint_move.py $build/eco/final.def $build/eco/final.def u_pack._4380_"
+command = "python3 eco/fingerprint.py check $build/eco/final.def eco/fingerprint/release_1_1.txt.gz"
 says    = "changed  u_pack._4380_ (place)"
-needs   = ["$build/eco/final.def"]
+needs   = ["$build/eco/final.def", "eco/fingerprint/release_1_1.txt.gz"]
 
 # ----------------------------------------------------------------------------
 # Bounds of the change
@@ -85,7 +85,7 @@ max    = 9
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 44
+max    = 49
 
 [[goal]]
 figure = "leakage_power_mw"

@@ -6,7 +6,8 @@
 
 # Usage: fingerprint_move.py DEF OUT CELL
 # OUT is a copy of DEF in which CELL stands one site to the east. The site
-# width is the STEP of the row that holds the cell.
+# width is the STEP of the row that holds the cell. OUT may be DEF itself,
+# which is then replaced.
 
 import os
 import re
@@ -66,9 +67,14 @@ def main():
     if len(sys.argv) != 4:
         print("fingerprint move: usage DEF OUT CELL")
         return 1
-    status = move(*sys.argv[1:])
-    if status and os.path.exists(sys.argv[2]):
-        os.remove(sys.argv[2])
+    source, target, cell = sys.argv[1:]
+    temporary = target + ".moving"
+    status = move(source, temporary, cell)
+    if status:
+        if os.path.exists(temporary):
+            os.remove(temporary)
+        return status
+    os.replace(temporary, target)
     return status
 
 
