@@ -20,6 +20,13 @@ the south edge. The ports and the register map are given in the
 Piestewa-CSI interface specification, and the function in the Piestewa-CSI
 specification.
 
+The hand-off of release 1.2 is the release 1.1 database with 22 of its
+spare cells wired in on M2 to M7 for NEXT_SEQ and VERSION 0x03, nine of
+them moved to the SLVT flavour. No cell is added, removed or moved, and
+pins, outline, power grid and M8 and M9 stay. Section 10 gives what
+release 1.2 changes, from the run record "R15: release 1.2, NEXT_SEQ on
+the spare cells, whole sign-off".
+
 The hand-off of release 1.1 is the ECO database: the recovered database
 of release 1.0 with the frame sequence number, VERSION 0x02 and spare
 cells added by an engineering change, which moves no cell of release 1.0
@@ -748,4 +755,8 @@ The following items were not checked, or rest on estimates:
   as section 8.2 does for release 1.0 (``make views-ports`` was not run on
   the ECO database); their arcs were compared with release 1.0's models
   only (section 9.3).
-* No metal-only fix with the spare cells was tried.
+* The timing models of release 1.2 were compared with those of release
+  1.1 (section 10.3) and not set beside sign-off's port timing.
+* The trial of release 1.2 judges registers within six gates of a net
+  that the change touches, with placement estimates; paths further away
+  were judged only by the metal stage's timing and by sign-off.
