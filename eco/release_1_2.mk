@@ -54,7 +54,7 @@ $(METAL_DIR)/sums/map.sum: $(METAL_DIR)/synth/synth.v $(METAL_DIR)/connectivity.
 
 $(METAL_DIR)/sums/trial.sum: $(METAL_DIR)/edits.tcl FORCE
 	$(call content_sum,$@,$(ECO_DIR)/final.def $(ECO_DIR)/final.spef $(METAL_DIR)/edits.tcl \
-	    eco/trial.tcl eco/trial.py $(METAL_SCRIPTS))
+	    eco/trial.tcl eco/trial.py eco/metal.tcl eco/metal_timing.tcl $(METAL_SCRIPTS) $(LAYOUT_SCRIPTS))
 
 $(METAL_DIR)/sums/route.sum: $(METAL_DIR)/trial/verdict.txt FORCE
 	$(call content_sum,$@,$(ECO_DIR)/final.def $(METAL_DIR)/edits.tcl $(METAL_DIR)/nets.txt \
@@ -108,7 +108,9 @@ $(METAL_DIR)/edits.tcl: $(METAL_DIR)/sums/map.sum
 # ----------------------------------------------------------------------------
 
 # The mapping is timed with placement estimates, corrected by the release
-# 1.1 extraction, before the database changes.
+# 1.1 extraction, and then routed and extracted in metal alone on a scratch
+# copy, before the database changes. The routed result decides whether any
+# flavour swap may stand.
 $(METAL_DIR)/trial/verdict.txt: override THREADS := 4
 $(METAL_DIR)/trial/verdict.txt: $(METAL_DIR)/sums/trial.sum
 	@mkdir -p $(METAL_DIR)/trial
@@ -119,6 +121,19 @@ $(METAL_DIR)/trial/verdict.txt: $(METAL_DIR)/sums/trial.sum
 	TRIAL_PART=estimate TRIAL_INPUT=$(ECO_DIR)/final TRIAL_DIR=$(METAL_DIR)/trial SPARE_EDITS=$(METAL_DIR)/edits.tcl \
 	    $(LAYOUT) $(LAYOUT_LOG) $(METAL_DIR)/logs/trial_estimate.log eco/trial.tcl > /dev/null \
 	    || (tail -20 $(METAL_DIR)/logs/trial_estimate.log; exit 1)
+	rm -rf $(METAL_DIR)/trial/metal
+	mkdir -p $(METAL_DIR)/trial/metal/reports
+	grep -v '^    {swap ' $(METAL_DIR)/edits.tcl > $(METAL_DIR)/trial/metal/edits.tcl
+	ECO_INPUT=$(ECO_DIR)/final.odb SPARE_EDITS=$(METAL_DIR)/trial/metal/edits.tcl TOUCHED_NETS=$(METAL_DIR)/nets.txt \
+	    METAL_DIR=$(METAL_DIR)/trial/metal $(LAYOUT) $(LAYOUT_LOG) $(METAL_DIR)/logs/trial_metal.log eco/metal.tcl > /dev/null \
+	    || (tail -30 $(METAL_DIR)/logs/trial_metal.log; exit 1)
+	SPARE_EDITS=$(METAL_DIR)/trial/metal/edits.tcl METAL_DIR=$(METAL_DIR)/trial/metal \
+	    $(LAYOUT) $(LAYOUT_LOG) $(METAL_DIR)/logs/trial_metal_timing.log eco/metal_timing.tcl > /dev/null; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then echo 0; \
+	    elif grep -q 'checks under a guard' $(METAL_DIR)/logs/trial_metal_timing.log; then echo 1; \
+	    else echo "timing ended with status $$status"; fi > $(METAL_DIR)/trial/metal/status.txt
+	rm -f $(METAL_DIR)/trial/metal/final.odb $(METAL_DIR)/trial/metal/final.def $(METAL_DIR)/trial/metal/final.spef
 	python3 eco/trial.py $(METAL_DIR)/trial > $@.new || (cat $@.new; exit 1)
 	mv $@.new $@
 	@cat $@

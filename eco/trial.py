@@ -6,9 +6,10 @@
 
 """Corrects the estimated slack after the mapping by the difference between
 the extracted and the estimated slack before it, endpoint by endpoint, and
-holds the result to the guards: first with metal changes alone, then with
-the flavour swaps of the mapping. Swaps stand only where metal alone misses
-a guard."""
+holds the result to the guards, with metal changes alone and with the
+flavour swaps of the mapping. The estimate only screens: the verdict comes
+from the mapping routed and extracted in metal alone. Swaps stand only
+where that misses a guard."""
 
 import os
 import sys
@@ -72,18 +73,43 @@ def main():
     with open(os.path.join(folder, "swaps.txt")) as handle:
         swaps = int(handle.read().strip())
 
-    metal_failed = judge("Metal only", routed, before, metal)
-    failed = judge(f"With the {swaps} flavour swaps of the mapping", routed, before, after)
-    if failed:
-        print(f"trial: FAIL {failed} endpoints under their guard")
+    metal_failed = judge("Estimate, metal only", routed, before, metal)
+    failed = judge(f"Estimate, with the {swaps} flavour swaps of the mapping", routed, before, after)
+    print(f"estimate: {metal_failed} endpoints under their guard in metal alone, {failed} with the swaps")
+
+    # Routed and extracted in metal alone
+    status_file = os.path.join(folder, "metal", "status.txt")
+    if not os.path.exists(status_file):
+        print(f"trial: FAIL {status_file} is missing, so the routed trial did not run")
         sys.exit(1)
-    if swaps and not metal_failed:
-        print("trial: FAIL metal alone keeps every guard, so the flavour swaps are not needed")
+    with open(status_file) as handle:
+        text = handle.read().strip()
+    if text not in ("0", "1"):
+        print(f"trial: FAIL the routed trial did not finish: {text}")
+        sys.exit(1)
+    routed_failed = text == "1"
+    report = os.path.join(folder, "metal", "reports", "metal_timing.txt")
+    if not os.path.exists(report):
+        print(f"trial: FAIL {report} is missing")
+        sys.exit(1)
+    with open(report) as handle:
+        misses = [line.strip() for line in handle if line.startswith("FAIL")]
+    print("Routed in metal alone")
+    for line in misses:
+        print(f"  {line}")
+    print(f"routed: {'misses a guard' if routed_failed else 'keeps every guard'}")
+    print()
+
+    if not routed_failed and swaps:
+        print("trial: FAIL metal alone keeps every guard when routed, so the flavour swaps are not needed")
+        sys.exit(1)
+    if routed_failed and not swaps:
+        print("trial: FAIL metal alone misses a guard when routed; the map may name swaps on the failing paths")
         sys.exit(1)
     if swaps:
-        print(f"trial: pass with {swaps} flavour swaps, since metal alone leaves {metal_failed} endpoints under their guard")
+        print(f"trial: pass with {swaps} flavour swaps, since metal alone misses a guard when routed")
     else:
-        print("trial: pass in metal alone, every endpoint of the mapping keeps its guard")
+        print("trial: pass in metal alone, routed and extracted")
 
 
 if __name__ == "__main__":

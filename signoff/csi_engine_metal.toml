@@ -22,12 +22,11 @@ gds   = "$build/metal/final.gds"
 # ----------------------------------------------------------------------------
 
 # The change starts from the release 1.1 database, which the metal stage
-# first holds to its committed fingerprint. Nine spares take a faster
-# flavour, which the timing trial found necessary, so the table keeps
-# placement in place of base_layers.
+# first holds to its committed fingerprint. It changes wires and vias on
+# M2 to M7 alone.
 [frozen]
 start  = "$build/eco/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["M8", "M9"]
 
 # ----------------------------------------------------------------------------
@@ -65,8 +64,7 @@ needs   = ["$build/eco/final.def", "eco/fingerprint/release_1_1.txt.gz"]
 # Bounds of the change
 # ----------------------------------------------------------------------------
 
-# Each bound is the figure that the change reached (record R15). The cells
-# resized are the nine spares of the flavour swaps.
+# Each bound is the figure that the change reached (record R15).
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -81,11 +79,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 9
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 49
+max    = 48
 
 [[goal]]
 figure = "leakage_power_mw"

@@ -34,7 +34,7 @@ gate take44 nor2 A=u_axi._031_ B=u_axi._011_ island=i44
 # STATUS[7]: the AO32's held term becomes held or read
 gate hold7  oai21 A1=u_axi._031_ A2=read7 B=held7 island=i45
 gate held7  nand2 A=net291 B=net23499 island=i45
-gate read7  nand2 A=u_axi._012_ B=seq3 island=i45
+gate read7  nand2 A=u_axi._012_ B=seq3 island=i46
 drive hold7 u_axi._211_ B1
 drive hold7 u_axi._211_ B2
 
@@ -57,29 +57,10 @@ gate either6 nand2 A=unseq2 B=u_axi._027_ island=i44
 gate unseq2  inv   A=seq2 island=i44
 drive hold6 u_axi._209_ C1
 
-# VERSION bit 0: the OA331's C input. A buffer keeps the wire to the next
-# island off eco_24_y, which lies on the read path of bit 1.
+# VERSION bit 0: the OA331's C input. A buffer keeps the new loads off
+# eco_24_y, which lies on the read path of bit 1.
 gate mapped buf   A=eco_24_y island=i45
 gate hold0  xor2  A=eco_33_y B=read0 island=i45
-gate read0  nor2  A=u_axi._022_ B=word0 island=i44
-gate word0  nand2 A=mapped B=u_axi._012_ island=i44
+gate read0  nor2  A=u_axi._022_ B=word0 island=i45
+gate word0  nand2 A=mapped B=u_axi._012_ island=i45
 drive hold0 eco_19 C1
-
-# ----------------------------------------------------------------------------
-# Flavour swaps
-# ----------------------------------------------------------------------------
-
-# The trial leaves three read data bits under the setup guard in metal alone
-# (record R15): STATUS[5] by its frame count path, STATUS[6] by the path
-# from u_axi._027_ and VERSION bit 0 by its address path. The spares on
-# those paths take the fastest flavour, which changes their implant layers
-# and nothing else.
-swap reset   SL
-swap seq1    SL
-swap hold5   SL
-swap either6 SL
-swap hold6   SL
-swap mapped  SL
-swap word0   SL
-swap read0   SL
-swap hold0   SL
