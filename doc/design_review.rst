@@ -165,13 +165,12 @@ test or run that covers it.
 ==== ============================================ ======== ============================================ ========================================
 No.  Failing case                                 Severity Fix                                          Covered by
 ==== ============================================ ======== ============================================ ========================================
-M1   A new term on a tight read-address path may  high     a timing trial maps the logic onto named     make metal-trial, run record R15: metal
-     not close with RVT spares tens of microns             spares and times it with placement           alone left STATUS[5], STATUS[6] and
-     away, and a release cannot pass with an               estimates corrected by the extraction of     VERSION bit 0 under the guard, and the
-     item open                                             release 1.1 before the database changes;     routed metal-only database missed by
-                                                           where metal alone misses the guard, the      4.48 ps; with the 9 swaps every endpoint
-                                                           spares on the failing paths take the         keeps its guard; README states the
-                                                           fastest flavour, and no other cell changes   base-layer change
+M1   A new term on a tight read-address path may  high     a timing trial maps the logic onto named     make metal-trial, run record R15: the
+     not close with RVT spares tens of microns             spares, times it with placement estimates    estimate left three read data bits under
+     away, and a release cannot pass with an               corrected by the extraction of release 1.1,  the guard, the routed map kept every
+     item open                                             then routes and extracts it in metal alone   guard, so release 1.2 is metal-only and
+                                                           and lets a flavour swap stand only where     its frozen table keeps base_layers
+                                                           that misses a guard
 M2   The frozen start is this run's rebuild of    high     a committed fingerprint of every cell's      fingerprint check ahead of the metal
      release 1.1, so a spare or filler one site            name, master, place and orientation (fill    stage and make metal-fingerprint; seen to
      off would pass unseen                                 included), checked before the metal stage    fail by make fingerprint-fault and the
@@ -189,4 +188,53 @@ M5   Tie nets are dont_touch as well as the       medium   the edit lifts a tie 
      spares, so an edit of a tie net stops the             the one disconnection and restores it; only  spare keeps all inputs on its island's
      stage, and a rule that strips every used              the used spares lose dont_touch; a constant  tie net and its dont_touch; seen to fail
      spare's tie would float a tied input                  input of a used spare stays on its tie       by make spare-check-fault
+==== ============================================ ======== ============================================ ========================================
+
+The change and its plan were then read against the requirements by a
+reviewer who had no part in them. The findings, with what was done about
+each, are given in the following table.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix or answer                                Covered by
+==== ============================================ ======== ============================================ ========================================
+N1   The nine flavour swaps of the first map are  high     the map moves word0 and read0 to island i45  make metal-trial (routed step); frozen
+     not needed: routed in metal alone, only                and read7 to i46 and drops the swaps; the    base_layers and goal cells_resized 0 of
+     VERSION bit 0 missed (-4.48 ps), and with             trial routes the map and fails a swap that   the sign-off of release 1.2 (R15)
+     three gates moved every path kept its guard           is not needed
+N2   New wires slow endpoints that pass no spare  high     not fixed: the rule is that of the closure   R15, section 5 (a comparison, not a
+     (coupling on island i44), and no check                of release 1.1 (scene floors, paths through  check); listed open in the README
+     sees them: 14 endpoints fall under 10 ps              changed cells); every such endpoint keeps
+     (worst 8.79 ps), 15 under it lose up to               positive slack in sign-off
+     1.25 ps
+N3   The trial and the stage hold an endpoint or  medium   kept: a scene that release 1.1 left under a  R15, section 3; the misses of release
+     scene that release 1.1 left under the guard           guard (4.24 ps setup, 5.75 ps hold at FF in  1.1 stand in R14
+     to its old slack, not to the guard                    the stage's timer) cannot be raised by a
+                                                           metal change; paths through used spares keep
+                                                           the whole guards
+N4   The trial's correction of the estimate is    medium   the trial routes and extracts the map on a   make metal-trial (R15, section 3)
+     up to 57 ps pessimistic on core_clk to                scratch copy and decides on that; the
+     axi_clk paths and up to 5.4 ps optimistic             estimate stays as the screen that the
+                                                           request asks for
+N5   The fallback record was incomplete: no run   medium   R15, the README and the integration notes    R15; README status
+     record, no README statement, swapped cells            give release 1.2, which needs no swap
+     not in the frozen table
+N6   The fault base_cell_moved writes over the    medium   answer: sign-off builds each fault in its    faults check of the sign-off of release
+     start database, and the nets_rerouted bound           own copy of the project and runs the         1.2 (R15)
+     exceeds the stage's 44 nets                           command there first without it, so the
+                                                           build folder is not written; the bound is
+                                                           sign-off's own figure, which counts the
+                                                           neighbours that the router moved
+N7   The stage's timer passes by the FF arcs      low      answer: the stage's session links the FF     hold check of the sign-off of release
+     from A of the RVT XOR2 and XNOR2 cells, so            view to scenes made from the SS view and     1.2 (R15)
+     hold through hold0 may go untimed                     warns; sign-off times each corner alone
+                                                           with the FF view's own arcs
+N8   Before the netlist changes, the map is       low      the proof follows the stage (make            make metal-equivalence; equiv of the
+     judged by random simulation only                      metal-equivalence, sign-off equiv); the      sign-off of release 1.2
+                                                           review's exhaustive check of the read data
+                                                           logic matched and was not added to the flow
+N9   The trial judges no hold at SS per endpoint  low      answer: hold is judged at FF; the worst      R15, section 5
+                                                           hold at SS stays +26.01 ps
+N10  The interface specification did not say     low      a sentence in section 4.6 of the interface   not covered: no bench read aims at the
+     what a read returns around the edge at                specification                                edges just before and after the count
+     which the count advances                                                                           advances
 ==== ============================================ ======== ============================================ ========================================

@@ -21,9 +21,9 @@ Piestewa-CSI interface specification, and the function in the Piestewa-CSI
 specification.
 
 The hand-off of release 1.2 is the release 1.1 database with 22 of its
-spare cells wired in on M2 to M7 for NEXT_SEQ and VERSION 0x03, nine of
-them moved to the SLVT flavour. No cell is added, removed or moved, and
-pins, outline, power grid and M8 and M9 stay. Section 10 gives what
+spare cells wired in on M2 to M7 for NEXT_SEQ and VERSION 0x03. No cell is
+added, removed, moved or resized, and pins, outline, power grid and M8
+and M9 stay. Section 10 gives what
 release 1.2 changes, from the run record "R15: release 1.2, NEXT_SEQ on
 the spare cells, whole sign-off".
 
@@ -660,14 +660,9 @@ Utilization (cells, macros)  66.7%                  67.1%
 ---------------------------
 
 Release 1.2 is built from 22 spare cells of release 1.1 and new wires on
-M2 to M7. No cell is added, removed or moved, fill stays as it is, and M8
-and M9 keep their wires. Nine of the 22 spares changed flavour from RVT to
-SLVT, which changes their implant layers: a timing trial before the change
-found three read data bits under the setup guard with metal alone, and the
-routed metal-only database missed one of them by 4.5 ps (run record R15).
-Release 1.2 is therefore not a metal-only change. Its masks differ from
-those of release 1.1 in M1 to M7, the vias between them, and the Vt
-implant of the nine cells named in R15.
+M2 to M7, a metal-only change. No cell is added, removed, moved, resized or
+swapped in flavour, fill stays as it is, and M8 and M9 keep their wires,
+so the base layers are those of release 1.1 (run record R15).
 
 10.3 Timing views
 -----------------
@@ -680,8 +675,8 @@ corner, and ``make metal-views-commit`` copies the LEF and both Liberty
 files. The abstract is unchanged but for its banner lines.
 
 ``make metal-views-compare`` sets each timing arc of the release 1.2
-models beside that of release 1.1. Of 1,684 tables at each corner, 32 at
-SS and 26 at FF moved by more than 2 ps, all on the read side of the AXI
+models beside that of release 1.1. Of 1,684 tables at each corner, 31 at
+SS and 27 at FF moved by more than 2 ps, all on the read side of the AXI
 port. The new spares load the read handshake and the output flip-flops of
 three read data bits. The largest moves are given in the following table
 in ps, as the largest table entry in release 1.1 and in release 1.2.
@@ -689,20 +684,21 @@ in ps, as the largest table entry in release 1.1 and in release 1.2.
 ======================== ================== =================== ===================
 Pin                      Arc                SS, 1.1 to 1.2      FF, 1.1 to 1.2
 ======================== ================== =================== ===================
-s_axi_arvalid            setup              196.2 to 343.5      75.2 to 140.0
-s_axi_araddr[0:3]        setup              up to +47.4         up to +15.0
-s_axi_araddr[5], [9]     setup              up to +26.5         up to +13.9
-s_axi_araddr[6:8,10,11]  setup              up to +10.9         up to +5.8
-s_axi_rdata[5]           clock to output    710.6 to 754.4      363.8 to 379.4
-s_axi_rdata[7]           clock to output    705.7 to 738.9      362.1 to 375.1
-s_axi_rdata[4]           clock to output    713.3 to 727.9      349.2 to 354.1
-axi_clk                  minimum period     726.0 to 747.4      380.1 to 382.7
+s_axi_arvalid            setup              196.2 to 354.5      75.2 to 143.3
+s_axi_araddr[0:2]        setup              up to +68.2         up to +21.2
+s_axi_araddr[3], [5]     setup              up to +47.5         up to +21.4
+s_axi_araddr[6:8,10,11]  setup              up to +32.0         up to +12.1
+s_axi_araddr[4]          setup              +7.7                +2.7
+s_axi_rdata[5]           clock to output    710.6 to 750.7      363.8 to 378.1
+s_axi_rdata[7]           clock to output    705.7 to 742.2      362.1 to 376.3
+s_axi_rdata[4]           clock to output    713.3 to 734.2      349.2 to 356.4
+axi_clk                  minimum period     726.0 to 758.3      380.1 to 384.3
 ======================== ================== =================== ===================
 
 Sign-off of release 1.2 met the port budgets of section 4.2. A chip that
 timed release 1.1 against its models must time the AXI read handshake and
 read data again with the models of release 1.2: ``s_axi_arvalid`` needs
-147 ps more setup at SS than in release 1.1.
+158 ps more setup at SS than in release 1.1.
 
 10.4 Spare cells left
 ---------------------
@@ -723,8 +719,8 @@ Kind    Unused     Reach (um)      Farthest cell
 SDFH    208        20.62           in u_lane[7]
 INV     102        26.58           in u_lane[13], north edge
 BUF     50         41.88           north edge, x = 169 um
-NAND2   100        41.31           AXI output buffers
-NOR2    97         40.62           north edge, x = 201 um
+NAND2   100        32.89           AXI output buffers
+NOR2    97         41.23           north edge, x = 169 um
 AOI21   50         41.42           AXI output buffers
 OAI21   50         42.15           AXI output buffers
 XOR2    103        21.31           west edge

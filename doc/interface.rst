@@ -230,6 +230,10 @@ NEXT_SEQ is the SEQ that the next frame on the east stream will carry
 modulo 16. It advances at the core_clk edge that loads word 15 of a frame, a
 core reset clears it, and an AXI reset alone leaves it unchanged. Software
 that reads it after DONE knows the SEQ of the next report that it starts.
+A read returns the count as it stands at the axi_clk edge that accepts
+the read (section 4.1). The count advances one core_clk edge before DONE
+can be read, so a read that sees DONE also sees the new count, while a
+read between the two sees the new count with DONE still 0.
 Like COV_BUFFERS and EIG_BUFFERS, NEXT_SEQ reads 0 whenever CORE_RESET reads
 1. This includes the first edge of a core reset, at which the count itself
 has not yet cleared. It was added in release 1.2, and the bits read 0 in

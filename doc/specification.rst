@@ -753,7 +753,7 @@ Release VERSION    Change
                    are added for later metal-only changes
 1.2     0x03       STATUS bits 7:4 read NEXT_SEQ, the SEQ of the next frame
                    (interface specification, section 4.6), built from spare
-                   cells of release 1.1
+                   cells of release 1.1 in metal only
 ======= ========== ==========================================================
 
 The change of release 1.1 adds 59 cells and removes 17 in the units u_pack
