@@ -200,7 +200,26 @@ The worst path through a used spare has +23.54 ps of setup slack at SS
 hold slack at FF (through ``read0`` and ``hold0``). These figures are the
 stage's own timer, which shares the recovery's session.
 
-SIGNOFF_RDATA
+Sign-off of the working copy (``signoff run signoff/csi_engine_metal.toml
+--record``, 31 passed) read the worst setup path to each changed read data
+register at SS, func, as given in the following table beside release
+1.1's sign-off (R14). Hold at FF to these registers stays between +23.4 ps
+and +44.4 ps, as in release 1.1.
+
+=================== ============ ============ ==========================
+Register            Release 1.1  Release 1.2  Start of the worst path
+=================== ============ ============ ==========================
+s_axi_rdata[0]      +78.2 ps     +61.7 ps     s_axi_araddr[8]
+s_axi_rdata[1]      +48.5 ps     +31.0 ps     s_axi_araddr[8]
+s_axi_rdata[4]      +65.5 ps     +64.8 ps     s_axi_araddr[8]
+s_axi_rdata[5]      +67.0 ps     +46.8 ps     s_axi_araddr[8]
+s_axi_rdata[6]      +80.7 ps     +30.3 ps     s_axi_arvalid
+s_axi_rdata[7]      +38.5 ps     +38.9 ps     s_axi_araddr[8]
+=================== ============ ============ ==========================
+
+Bit 1 is not changed but lost 17.5 ps to the load of the buffer
+``mapped`` on ``eco_24_y``. The block's worst setup and hold slack stay
++2.0 ps and +8.9 ps, on paths that the change does not touch.
 
 The rule holds paths through the used spares to the guards and each scene
 to its floor, as the closure of release 1.1 did. It does not see paths

@@ -39,11 +39,11 @@ csi_engine_metal,exceptions,9
 csi_engine_metal,hold_slack_ns,0.008927
 csi_engine_metal,max_delays_ns,2.0345
 csi_engine_metal,period_ns,0.678168
-csi_engine_metal,power_mw,95.8664
+csi_engine_metal,power_mw,95.865
 csi_engine_metal,setup_slack_ns,0.002024
 csi_engine_metal,synth_cells,80022
 csi_engine_metal,timed_endpoints,61893
-csi_engine_metal,wire_length_um,513490
+csi_engine_metal,wire_length_um,513424
 csi_engine_recovered,bench_report_cycles,3000
 csi_engine_recovered,cell_area_um2,13331
 csi_engine_recovered,core_area_um2,39423.7
