@@ -63,10 +63,11 @@ flavour swaps, with setup as the worst path through a used spare (VERSION
 bit 0) and hold as the worst through a used spare; its second row is the
 sign-off of release 1.2 in the working copy.
 
-``make test`` from a clean clone of commit 997565f, run as CI runs it
+``make test`` from a clean clone of commit 95ede4d, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all fourteen steps, with the
 model tests, unit benches and bench checks of release 1.2 added, in
-13 min 41 s on 8 threads, beside the release run of R15.
+16 min 48 s on 8 threads, beside the release run of R15. A rehearsal on
+commit 997565f, with the first map, passed the same steps in 13 min 41 s.
 
 ``make test`` from a clean clone of commit a1eab2f, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all twelve steps, from the model
