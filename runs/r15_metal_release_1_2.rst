@@ -251,7 +251,10 @@ islands i44 and i45 are spent.
 
 The change and the plan were read against the requirements by a reviewer
 who had no part in them, with concrete cases worked through the RTL, the
-map and the trial. The ten findings, N1 to N10, stand in the design review
+map and the trial. The review began after the first map had already been
+routed in the working copy, not before the netlist first changed as the
+request asks, and ended before the release run; its findings changed the
+map that the release carries. The ten findings, N1 to N10, stand in the design review
 with their fixes. Findings N1 and N4 led to the final map and the routed
 trial, and N2 to the comparison of section 5; the others are answered
 there.
@@ -279,4 +282,44 @@ there.
 9. Release run
 ==============
 
-RELEASE_RUN
+``make signoff SIGNOFF_ARGS=--release`` ran in a clean clone of commit
+3820e04 placed beside the locked limits (``/work/rel12``, build folder
+``build/flow`` on an empty folder), so that the lock check of each
+configuration judged them. It rebuilt release 1.0 from synthesis to its
+recovered database, the release 1.1 ECO on it, and release 1.2 on that
+(synthesis of the second patched copy, spare mapping, trial, fingerprint
+check, metal stage), built the views of the three releases, ran the own
+checks of the four databases, all of which passed, and the whole sign-off
+of the four configurations, from 20:41 to 22:21 (100 minutes), beside a
+CI rehearsal:
+
+::
+
+    SIGNOFF PASS csi_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS csi_engine_recovered: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS csi_engine_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS csi_engine_metal: 32 passed; not applicable: antenna, levels
+    signoff: 0 failed
+
+The metal stage and its trial gave the figures of sections 3 to 5 again:
+
+::
+
+    estimate: 3 endpoints under their guard in metal alone, 3 with the swaps
+    routed: keeps every guard
+    trial: pass in metal alone, routed and extracted
+    metal: cells changed 0 of 455759, 0 spares swapped in flavour
+    fingerprint check: pass, 455759 cells match in master, place, orientation and status
+    spare check: pass, 22 used and 810 unused spare logic cells, 104 tie nets in 52 islands, 2 notes, 88476 cells, reach 42.15 um (oai21)
+    vt mix: 89412 cells, SLVT 9.0%, RVT 69.1%: pass
+    scan: every chain delivered its pattern
+
+Sign-off of release 1.2 in that run: frozen base_layers, M8 and M9 with 0
+changes; cells added, removed, moved and resized 0, nets rerouted 48;
+setup +2.0 ps at SS (func), hold +8.9 ps at FF, shift setup +3,412.5 ps;
+leakage 1.792 mW and power 95.86 mW on the workload at TT; IR drop VDD
+1.53% and VSS 2.15%; 89,412 placed cells at 67.1% utilization; coverage
+100% of lines and 99.8% of branches; mutants 93% (28/30) and 90% (18/20),
+with the same four survivors as before. The rebuilt views of the three
+releases equal the committed ones, and the rebuilt pictures differ from the
+committed ones in their date fields only (0 differing pixels).

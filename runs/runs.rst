@@ -46,6 +46,8 @@ R14   df2e047, ECO before closure      ECO route    -161.3    n/a       +5.75   
 R14   df2e047, release, ECO database   sign-off     +2.0      0.0       +8.9      0        0         67.1%
 R15   997565f, metal alone (scratch)   metal route  -4.48     n/a       +64.3     n/a      0         67.1%
 R15   997565f, 9 spare swaps           sign-off     +2.0      0.0       +8.9      0        0         67.1%
+R15   3820e04, trial routed            metal route  +23.5     n/a       +48.8     n/a      0         67.1%
+R15   3820e04, release, metal only     sign-off     +2.0      0.0       +8.9      0        0         67.1%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -58,10 +60,12 @@ own timing of the routed ECO database before its closure (hold at FF in
 that timing, which reads the recovered database's +8.9 ps of sign-off as
 +5.75 ps), and its second the sign-off of release 1.1; its release run
 also gave the rows of R13 again, with the same figures. R15's first row
-is the metal stage's own timing of a routed release 1.2 made without the
-flavour swaps, with setup as the worst path through a used spare (VERSION
-bit 0) and hold as the worst through a used spare; its second row is the
-sign-off of release 1.2 in the working copy.
+is the metal stage's own timing of the first map routed without its
+flavour swaps, with setup and hold as the worst paths through a used
+spare (VERSION bit 0 for setup); its second row is the sign-off of that
+first map, with the swaps, in the working copy. The third row is the
+routed step of the trial of the final map, in the same terms, and the
+fourth the sign-off of release 1.2 in the release run.
 
 ``make test`` from a clean clone of commit 95ede4d, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all fourteen steps, with the
