@@ -279,6 +279,15 @@ there.
   found no file) and record (no row in runs/signoff.csv). The bound, the
   fault and the rows were fixed, and the second run passed.
 
+* A scan for repeated code over the changes since release 1.1's record
+  found six pairs, all between the release 1.2 scripts and those of
+  release 1.1 (the view rules of eco/release_1_2.mk and eco/release.mk,
+  the net rerouting of eco/metal.tcl and eco/route.tcl, the readers of
+  eco/spare_map.py and eco/cones.py, the guard floors of
+  eco/metal_timing.tcl and eco/close.tcl, and the closing writes of three
+  stages). They are left as written, since sharing them would change the
+  scripts that rebuild release 1.1.
+
 9. Release run
 ==============
 
