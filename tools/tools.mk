@@ -27,5 +27,9 @@ EQUIVALENCE_VERSION = eqcheck --version
 GATE_SIMULATION = poppy sim -nospecify --threads $(THREADS) --top $(1) -f $(2)
 SIMULATOR_RANDOM_START = poppy sim -f {files} --top {top} --seed {seed} --two-state=random:{seed} --two-state-module csi_engine {args}
 
+# SAIF activity of a gate-level run from a time in femtoseconds to its end:
+# $(call GATE_ACTIVITY,file,scope,start)
+GATE_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
 # Commands that the flow and the benches need
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
