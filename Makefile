@@ -12,6 +12,7 @@ include eco/eco.mk
 include eco/release.mk
 include eco/release_1_2_checks.mk
 include eco/release_1_2.mk
+include flow/power.mk
 
 .PHONY: test model units xcheck random_start bench function early signoff-early clean-signoff signoff
 
