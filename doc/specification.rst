@@ -587,16 +587,472 @@ M7 straps and an M8 and M9 mesh, fed at modelled bump pads.
 8. Clock structure
 ==================
 
-core_clk has one balanced tree, and the banks' clock pins hang on the
-register tree through their wrappers' ICGs. The banks are clocked about
-50 ps early, because every macro input needs 50 ps of hold at every corner
-and a wrapper flop's clock-to-output at FF is about that much. The read side
-gains the same 50 ps. axi_clk's tree is balanced to the same insertion delay
-at the registers that cross between the clocks.
+In releases 1.0 to 1.2, core_clk drives one balanced register tree. The
+bank gates (the ICG in each wrapper, which the layout sizes up) take their
+clock from a branch of their own that leaves core_clk at the port, and the
+branch is delayed so that the banks are clocked about 50 ps before the mean
+register. Every macro input needs 50 ps of hold at every corner, and a
+wrapper flop's clock-to-output at FF is about that much. The read side
+gains the same 50 ps. axi_clk's tree is delayed at its root until its
+registers arrive with the core_clk registers that exchange data with them.
 
-Clock gates (the kit's ICG cell) stand in each bank wrapper and in front of
+In these releases clock gates stand in each bank wrapper and in front of
 the lanes, the collector and the quantizer, which are gated off between
-reports.
+reports. Every other register outside the reset synchronizers is clocked
+on every edge of its clock, 5,773 of the 14,775 flip-flops in the routed
+netlist of release 1.0, and 5,777 in release 1.2 with the frame count that
+release 1.1 adds.
+
+Release 2.0 keeps the function of release 1.2 cycle for cycle and gates
+the registers that release 1.2 clocks on every edge. Its register tree,
+bank branch and axi_clk balance are built as in release 1.2, and sections
+8.1 to 8.6 give the gates that it adds.
+
+8.1 Gating in release 2.0
+-------------------------
+
+A register group may be gated off in any cycle in which each of its
+registers would load the value that it already holds, or a value that
+nothing reads before the register is loaded again. Each enable is therefore the OR of
+every condition in which a register of its group loads a new value,
+including the edges that follow the triggering event, such as the edges
+after a bank request or the edge at which a valid flag falls. An enable may
+be high in more cycles than these, never in fewer.
+
+Every gate of release 2.0 keeps to the following rules.
+
+* It is a ``clock_gate`` wrapper. Its enable is ORed with the domain's
+  registered ``reset`` at the gate, and its test enable is ``scan_en``.
+* Each enable term is a register or a short cone of registers, and it is
+  timed by the clock-gating check at its gate. No term comes from a port.
+  Where a port would give the term, the port's register gives it instead
+  (``beat_valid`` in place of ``est_valid``).
+* Where a gate's enable is a register's load condition, the register loads
+  on every edge of its gated clock and has no hold multiplexer of its own,
+  so that a gate held open changes data. A register whose load condition is
+  narrower than its gate's enable keeps that condition.
+* A gate whose enable lies within the enable of another gate of its unit
+  may take its clock from that gate, so that it draws no clock in idle,
+  where that keeps two levels at most. No bank gate hangs below another
+  gate (section 8.4).
+* The new gates are instantiated inside their units. Each such unit takes
+  ``scan_en``, and ``u_bcast``, ``u_select`` and ``u_pack`` also take
+  ``core_busy``. The gates of the lanes, the collector and the quantizer
+  stay at the top level as in release 1.x.
+
+No cycle of the report schedule moves. The latency stays 3,000 cycles at
+16 lanes, and every port and every register read is cycle for cycle that of
+release 1.2. ID.VERSION stays 0x03, and the register map is that of release
+1.2.
+
+The idle state is the state after a report has finished with DONE set,
+with no stream beat, no AXI transfer and the covariance write queue empty.
+Every enable term of section 8.3 is low in it, so every gate is off, and
+only the free-running registers, the register trees above the gates and the
+gates' own clock pins see clock edges.
+
+Release 2.0 has 92 clock gates, the 16 of release 1.x (13 bank gates and
+the gates of the lanes, the collector and the quantizer) and 76 new ones.
+Of these, 25 hang on the core_clk register tree, 13 on the bank branch, and
+54 below another gate. Besides the eight flip-flops of the reset
+synchronizers, 235 flip-flops stay free-running, 144 on core_clk and 91 on
+axi_clk, against 5,777 in release 1.2.
+
+8.2 Free-running and gated registers
+------------------------------------
+
+Every register group of both domains is listed in the following table with
+the gate that clocks it and that gate's enable terms, or with the reason
+for a free-running clock. Flop counts are those of 16 lanes after synthesis
+(the routed netlist of release 1.0 and the four flops of the frame count
+that release 1.1 adds). Every enable is also ORed with the domain's reset.
+The 14 registers of ``u_bridge`` are all clocked by core_clk.
+
+=========== ====================================== ======= =========================== ================================================
+Unit        Registers                              Flops   Clock or gate               Enable terms, or reason for a free-running clock
+=========== ====================================== ======= =========================== ================================================
+u_core_sync u_first, u_second, reset_early, reset  4       core_clk                    reset synchronizer, whose output opens
+                                                                                       every gate
+u_bridge    start_seen, start_take                 2       core_clk                    START detector, which must sample both
+                                                                                       core edges of the pulse
+u_bridge    start_config, events_delayed           12      u_bridge.u_gate             start_pulse, events, events_delayed
+u_ingest    ready, beat_valid, beat_carrier,       138     core_clk                    stream handshake, because each loads from
+            beat_kind, beat_last, beat_data,                                           est_* at an edge that est_valid decides,
+            beat_matches, slot_load                                                    and est_ready is high in idle
+u_ingest    set tracking, buffer table, locks,     77      u_ingest.u_control_gate     beat_valid, head_valid,
+            eig_wr_en, queue control                                                   event_stream_error, eig_wr_en,
+                                                                                       start_take, report_end
+u_ingest    eig_wr_addr, eig_wr_data               136     u_ingest.u_eig_write_gate   beat_valid and beat_kind
+u_ingest    queue_bank, queue_base, queue_data     2 x 138 u_ingest.gen_slot[i].u_gate slot_load[i]
+            of slot i (0, 1)
+u_cov[c]    request, request_write, read_done,     8 x 75  u_cov[c].u_request_gate     rd_en, wr_en, request, read_done
+            request_addr, request_data
+u_cov[c]    rd_data                                8 x 64  u_cov[c].u_read_gate        read_done
+u_eig[k]    request group as in u_cov              4 x 139 u_eig[k].u_request_gate     rd_en, wr_en, request, read_done
+u_eig[k]    rd_data                                4 x 128 u_eig[k].u_read_gate        read_done
+u_coef      request group as in u_cov              265     u_coef.u_request_gate       rd_en, wr_en, request, read_done
+u_coef      rd_data                                256     u_coef.u_read_gate          read_done
+banks       13 macro clock pins                            u_gate of each wrapper      request (release 1.x)
+u_seq       core_busy, gate_lanes_en,              4       core_clk                    the enables themselves, so that no gate's
+            gate_collect_en, gate_quant_en                                             enable waits for another gate to open
+u_seq       cycle, cfg_*, lock results, search     119     u_seq.u_gate                core_busy, start_take
+            and projection counters, entry_*,
+            bank read ports, quant_start,
+            frame_start, report_end, event_no_*
+u_bcast     every register                         442     u_bcast.u_gate              core_busy
+u_lane[l]   every register                         4,272   u_lanes_gate                gate_lanes_en (release 1.x)
+u_select    every register                         646     u_select.u_gate             core_busy
+u_collect   every register                         1,406   u_collect_gate              gate_collect_en (release 1.x)
+u_quant     every register                         3,316   u_quant_gate                gate_quant_en (release 1.x)
+u_pack      index_term, beam_index                 55      u_pack.u_index_gate         core_busy
+u_pack      strongest, amplitude                   54      u_pack.u_wide_gate          wide_valid
+u_pack      field_valid, field_high, field_low,    38      u_pack.u_field_input_gate   sub_valid, field_valid
+            field_data
+u_pack      field[f], f = 0 to 37                  38 x 24 u_pack.gen_field[f].u_gate  field_valid, field_high[f / 8], field_low[f % 8]
+u_pack      word_pending, rpt_valid, rpt_last,     86      u_pack.u_stream_gate        frame_start, rpt_valid
+            rpt_data, frame_count
+u_pack      quant_finished                         0       core_clk                    state of an assertion, removed by
+                                                                                       synthesis
+u_axi_sync  u_first, u_second, reset_early, reset  4       axi_clk                     reset synchronizer
+u_axi       address_ready, data_ready, read_ready, 68      axi_clk                     AXI handshake (section 8.6). The RTL has
+            address_held, data_held, held_addr,                                        89, and synthesis drops 21 unused bits
+            held_data, held_strb, s_axi_bvalid,                                        of write data and strobe.
+            write_failed, s_axi_rvalid,
+            s_axi_rdata, read_failed
+u_csr       start_pulse, pending, flags,           23      axi_clk                     AXI handshake (section 8.6)
+            irq_enable, irq, CONFIG shadow
+=========== ====================================== ======= =========================== ================================================
+
+The registers of each gated group load in one of two ways. The following
+load on every edge of their gated clock and have no hold of their own:
+
+* In each wrapper, ``request``, ``request_write`` and ``read_done`` as in
+  release 1.2, ``request_addr`` and ``request_data``, whose values are used
+  only at an edge with ``request`` high, and ``rd_data``.
+* The count ``cycle`` of ``u_seq``, which resets to 0, loads 1 at a START
+  taken while idle and ``cycle + 1`` at every other edge of its clock, so
+  that only the gate stops the count in idle. The schedule decodes keep
+  ``core_busy`` as in release 1.2, so that neither the count left after a
+  report nor the count 0 after a reset fires a decode. A gate held open
+  runs the count on in idle with no effect at the ports.
+* ``events_delayed`` of ``u_bridge``, every register of ``u_bcast``, and
+  the registers of ``u_select`` that release 1.2 loads on every edge.
+* ``eig_wr_addr``, ``eig_wr_data`` and the three registers of each queue
+  slot in ``u_ingest``.
+* ``strongest``, ``amplitude``, ``field_valid``, ``field_high``, ``field_low``,
+  ``field_data``, ``field[f]``, ``word_pending``, ``rpt_valid``,
+  ``rpt_last`` and ``rpt_data`` of ``u_pack``.
+
+Every other gated register keeps its load condition of release 1.2. These
+are ``start_config`` (``start_edge``), the configuration, lock results,
+counters and read addresses of ``u_seq``, the set state, buffer table and
+locks of ``u_ingest``, the registers of ``u_select`` that load under a valid
+flag, and ``frame_count`` (word 15).
+
+A few registers hold a value in a gated cycle where release 1.2 loads one
+that nothing reads. ``head_bank`` of ``u_ingest`` follows ``beat_carrier``
+in release 1.2 while the queue is empty, and it is read only with
+``head_valid`` high. ``eig_wr_addr``, ``eig_wr_data`` and each wrapper's
+``request_addr`` and ``request_data`` follow their inputs in release 1.2,
+and they are read only with their write enable or ``request`` high. After a
+core reset, the registers of ``u_bcast`` and ``u_select`` without a reset
+value stop where the reset left them, and each is read only under a valid
+flag that the reset cleared. Under reset, the registers of ``u_ingest`` and
+``u_pack`` without a reset value load their inputs, and each is written
+again before a bank write or a frame reads it. No port and no register read
+sees any of these differences.
+
+8.3 Gate rules
+--------------
+
+The following table gives each gate with the clock that it takes, its
+enable, and the cycles in which it must be off. Each enable is a named
+signal of its unit, written without the reset, which is ORed in at the
+gate. The clock "tree" is the core_clk register tree and "branch" the bank
+branch, and "wrapper" stands for each of u_cov[c], u_eig[k] and u_coef.
+
+=========================== ================== ================================= ==============================================
+Gate                        Clock              Enable                            Off in every cycle in which
+=========================== ================== ================================= ==============================================
+wrapper.u_gate              branch             bank_enable = request             the cycle before carried neither rd_en nor
+                                               (release 1.x)                     wr_en
+wrapper.u_request_gate      tree               request_enable = rd_en |          it ends three cycles in a row without rd_en
+                                               wr_en | request | read_done       or wr_en
+wrapper.u_read_gate         u_request_gate     read_enable = read_done           the cycle two before did not carry rd_en
+                                                                                 without wr_en, so it is on exactly in the
+                                                                                 second cycle after a read request
+u_seq.u_gate                tree               clock_enable = core_busy |        core_busy and start_take are low
+                                               start_take
+u_lanes_gate                tree               gate_lanes_en (release 1.x)       core_busy is low (checked in u_seq)
+u_collect_gate              tree               gate_collect_en (release 1.x)     core_busy is low (checked in u_seq)
+u_quant_gate                tree               gate_quant_en (release 1.x)       core_busy is low (checked in u_seq)
+u_bridge.u_gate             tree               clock_enable = start_pulse |      start_pulse is low and no event input is high
+                                               (events != 0) |                   in it or in the cycle before
+                                               (events_delayed != 0)
+u_bcast.u_gate              tree               clock_enable = core_busy          core_busy is low
+u_select.u_gate             tree               clock_enable = core_busy          core_busy is low
+u_ingest.u_control_gate     tree               control_enable = beat_valid |     no beat is registered in it or in the cycle
+                                               head_valid | event_stream_error | before, the write queue is empty (head_valid
+                                               (eig_wr_en != 0) | start_take |   low), and start_take and report_end are low
+                                               report_end
+u_ingest.u_eig_write_gate   u_control_gate     eig_write_enable =                no eigenvector beat is registered
+                                               beat_valid & beat_kind
+u_ingest.gen_slot[i].u_gate u_control_gate     slot_enable[i] = slot_load[i]     slot_load[i] is low, and the two slots are
+                                                                                 never on together
+u_pack.u_index_gate         tree               index_enable = core_busy          core_busy is low
+u_pack.u_wide_gate          tree               wide_enable = wide_valid          wide_valid is low
+u_pack.u_field_input_gate   tree               field_input_enable =              sub_valid is low in it and in the cycle before
+                                               sub_valid | field_valid
+u_pack.gen_field[f].u_gate  u_field_input_gate field_enable[f] = field_valid &   field_valid is low or the word selected by
+                                               field_high[f / 8] &               the one-hot field_high and field_low differs
+                                               field_low[f % 8]                  from f, so at most one is on
+u_pack.u_stream_gate        tree               stream_enable = frame_start |     it lies outside the 17 cycles that begin
+                                               rpt_valid                         with frame_start
+=========================== ================== ================================= ==============================================
+
+Each rule is checked by an assertion in the unit named, written as below
+with the disable condition of the unit's other assertions, so that no rule
+is judged while ``reset`` or ``reset_async`` is high. The wrapper rules
+stand in each of the three wrappers. ``u_seq`` also checks that no read
+request leaves it in idle, and ``coef_idle`` stands at the top level, where
+the requests of ``u_quant`` and ``u_collect`` to the coefficient store
+meet. ::
+
+    // sram_256x64, sram_256x128, sram_64x256
+    bank_exact    : bank_enable == $past(rd_en || wr_en)
+    request_off   : !rd_en && !wr_en && !$past(rd_en || wr_en)
+                    && !$past(rd_en || wr_en, 2) |-> !request_enable
+    read_exact    : read_enable == $past(rd_en && !wr_en, 2)
+
+    // report_sequencer
+    sequencer_off : !core_busy && !start_take |-> !clock_enable
+    units_off     : !core_busy |-> !gate_lanes_en && !gate_collect_en && !gate_quant_en
+    reads_idle    : !core_busy |-> cov_rd_en == '0 && eig_rd_en == '0
+
+    // clock_bridge
+    bridge_off    : !start_pulse && events == '0 && $past(events) == '0 |-> !clock_enable
+
+    // broadcast_tree, beam_select
+    busy_off      : !core_busy |-> !clock_enable
+
+    // stream_ingest
+    control_off   : !beat_valid && !$past(beat_valid) && !head_valid
+                    && !start_take && !report_end |-> !control_enable
+    eig_write_off : !(beat_valid && beat_kind) |-> !eig_write_enable
+    slot_off      : slot_enable == slot_load && !(&slot_enable)
+
+    // report_packer
+    index_off     : !core_busy |-> !index_enable
+    wide_off      : !wide_valid |-> !wide_enable
+    input_off     : !sub_valid && !$past(sub_valid) |-> !field_input_enable
+    field_exact   : field_enable == (field_valid ? 38'(1) << $past(sub_word) : 38'(0))
+    stream_opens  : frame_start |-> stream_enable
+    stream_closes : rpt_last |=> !rpt_valid
+    stream_off    : !frame_start && !rpt_valid |-> !stream_enable
+
+    // csi_engine
+    coef_idle     : !core_busy |-> !coef_rd_en && !coef_wr_en
+
+In the idle state ``core_busy``, ``start_take``, ``start_pulse``, every
+event, ``beat_valid``, ``head_valid``, ``eig_wr_en``, ``report_end``,
+every ``rd_en`` and ``wr_en``, ``request``, ``read_done``, ``wide_valid``,
+``sub_valid``, ``field_valid``, ``frame_start`` and ``rpt_valid`` are low,
+so every enable of the table is low.
+
+The off rules alone restate each enable, so every gated group also has an
+assertion that, while its gate is off with ``scan_en`` and the reset low,
+the value that release 1.2 would load into its registers equals the value
+that they hold (``request_hold``, ``read_hold``, ``bridge_hold``,
+``control_hold``, ``eig_write_loaded``, ``slot_within_control``,
+``sequencer_hold``, ``tree_hold_control``, ``tree_hold_entry``,
+``branch_hold``, ``select_hold``, ``index_hold`` and ``stream_hold``).
+Sequential properties with repetition are written with ``$past``, because
+the simulator of sign-off's bench takes no repetition operator.
+
+A gate held open changes what the ports show where a register of its group
+has no hold of its own and would take a new value. That is the case for
+``u_read_gate`` when a write reaches the bank before the read word has been
+used, for the queue slot gates and for every field gate but the last. On
+the other gates, ``u_seq.u_gate`` included, an enable held open repeats
+the free-running clock of release 1.2, and only the gate's assertions and
+the unit benches, which count the gated clock's edges in idle, see it.
+
+8.4 Bank clock and hold
+-----------------------
+
+The bank macros keep the clock of release 1.x. Each macro's gate
+(``u_gate``, enabled by ``request``) takes its clock from the bank branch,
+which leaves core_clk at the port. No bank gate hangs below a register
+gate, because that would put the macro clock behind the register tree and
+one more gate and turn the lead into a lag.
+
+The wrapper's registers move behind new gates. ``request``,
+``request_write``, ``request_addr`` and ``request_data``, which drive every
+macro input, hang below ``u_request_gate`` on the register tree, one gate
+level down. ``rd_data``, which takes the macro output, hangs below
+``u_read_gate``, two levels down. The tree builder balances the registers
+below each level to the insertion delay of the register tree, as it does
+for the gated units of release 1.x.
+
+In release 1.x the lead is set against the mean clock arrival of all
+core_clk registers. In release 2.0 it is set and reported for each bank
+against the earliest clock arrival of its own wrapper's request registers,
+because these launch every macro input and now have a clock path of their
+own. The target stays 50 ps at SS. The bank branch and the register tree
+share only the clock port, so the 5% derates act on both clock paths in
+full. The hold slack at a macro input at FF is then about 1.05 times the
+lead, less 0.10 times the register insertion delay, plus the flop's
+clock-to-output, less the macro's 50 ps hold and the 8 ps hold
+uncertainty. With an insertion of 94 to 151 ps and a clock-to-output of
+45 to 53 ps at FF, a lead of 24 to 29 ps at FF is needed, about what the
+50 ps lead at SS gives. Hold repair at FF therefore closes any macro input
+that misses, as in release 1.x.
+
+``rd_data`` is launched by the macro on the early clock and captured two
+gate levels down. Its setup gains the lead and any extra latency of the
+second level. Its hold at FF rests on the macro's clock-to-output of 218 ps
+(196 ps with the 10% early derate), which covers the lead and the skew of
+the second level.
+
+The registers of both domains that exchange data with axi_clk now include
+gated registers (the buffer table, ``start_config``, ``frame_count``). The
+axi_clk root delay is set from the clock arrival of these registers after
+the tree is built, so it follows their gates without change.
+
+8.5 Worked cases
+----------------
+
+The following cases were worked through the gates above. Each outcome is
+the behaviour that the RTL and its assertions must give.
+
+A read is requested before edge E. The following table gives the enables
+that are high before each edge and what loads at it.
+
+===== ======================================= ====================================
+Edge  Enables high before the edge            Loads at the edge
+===== ======================================= ====================================
+E     request_enable (rd_en)                  request, request_write, request_addr
+E + 1 request_enable (request), bank_enable   macro read, read_done
+E + 2 request_enable (read_done), read_enable rd_data
+E + 3 none                                    nothing
+===== ======================================= ====================================
+
+The word is in ``rd_data`` from E + 2, as in release 1.2. With ``rd_en``
+or ``wr_en`` alone as the enable the gate would be shut at E + 1, and the
+word would arrive at E + 3 or later. With ``request`` alone the request
+would never be registered. Because ``request`` loads ``rd_en | wr_en`` at
+E + 1, no request stays asserted once the requests stop.
+
+A covariance set ends. Its last beat carries words 66 and 67 of the buffer,
+which leave the queue at two later edges at which the bank is not read.
+``head_valid`` stays high until word 67 has left, and it is an enable term
+of ``u_control_gate``, so ``half`` advances and both words are written.
+With ``beat_valid`` alone the gate would close after the beat, and word 67
+would never be written.
+
+A START arrives in the cycle in which a gate closes. ``core_busy`` falls at
+the edge that ends the last word's cycle, so the gates on ``core_busy``
+close from the next cycle. ``start_take`` can be high in the fourth cycle
+after that at the soonest, and the case below takes the first, which is
+harder. ``start_take`` is a term of
+``u_seq.u_gate`` and of ``u_control_gate``, so the count, the
+configuration and the lock load at the edge after it, and the lock release
+by ``report_end`` passes the edge before. ``u_stream_gate`` closes in the
+same cycle, and no term of it depends on the START. ``u_bridge.u_gate``
+opens on ``start_pulse`` for the two core edges of the pulse, and
+``start_config`` loads at the first. The gates on ``core_busy`` are shut at
+the START edge itself. That is correct, because no register of theirs
+changes before the first edge of the report, at which ``beams_three``,
+``beams_four`` and ``index_term`` take the new ``cfg_beams``.
+
+A stream beat arrives in the first cycle after a report. A beat taken at
+the edge that releases the lock is registered in ``beat_valid`` and chooses
+its buffer at the next edge with the lock released. A beat taken one edge
+earlier chooses its buffer at the releasing edge with the lock still in
+force. Both are as in release 1.2, because ``beat_valid`` and
+``report_end`` are both terms of ``u_control_gate``.
+
+A core reset arrives inside a gated window. The reset is ORed into every
+enable at both levels, so every gate passes every edge at which the
+registered reset acts, whatever its other terms. Each register with a reset
+value clears at the first of these edges, the same edge as in release
+1.2. An access already registered in a wrapper reaches its macro at that
+edge, because the bank gate passes it with ``ce_in`` still high. ``rpt_valid`` falls
+without ``rpt_last``. The deepest pipeline of registers without a reset
+value, from ``read_first`` through ``root_entry`` to the branch entries of
+``u_bcast``, settles in four edges, within the five of the minimum reset
+of section 2.3, which is unchanged. After the reset, a beat or a START in
+the first cycle opens its gates through ``beat_valid`` or ``start_take``.
+
+Scan shift runs with ``scan_en`` high, which opens every gate at both
+levels and every bank gate through its test enable, so every scan flop of
+every chain shifts at every shift edge. The chip enables of the banks stay
+low. A chain can pass between registers at different gate levels, so shift
+hold at FF is judged with the gates' delays in the clock paths. In capture,
+the gates follow their enables, and the reset comes from its pin.
+
+A random start state leaves every register, every enable term and every
+gate latch at an arbitrary value. The reset synchronizer asserts ``reset``
+from the pin, and because ``reset`` is ORed into every enable, every gate
+passes every edge from then on, whatever its other terms. Each latch is
+transparent while its clock is low, so both levels open in the same cycle,
+and the two cycles of section 2.3 still suffice for the gates. Without the
+reset in an enable, a group whose enable terms started low would never be
+clocked and would keep its random state, such as a ``frame_start`` or
+``report_end`` of ``u_seq`` left high.
+
+The banks' early clock under a new gate level is kept as section 8.4
+describes. The macro gates stay on the bank branch, the request registers
+hang one level down on the register tree, and the lead is measured against
+them.
+
+An AXI read in idle returns gated state. ``core_busy`` and the reset are
+free-running, and the buffer table and ``frame_count`` sit behind closed
+gates, which hold the values that release 1.2 holds, so STATUS, COV_BUFFERS
+and EIG_BUFFERS read as in release 1.2.
+
+8.6 axi_clk units and idle clock power
+--------------------------------------
+
+Neither axi_clk unit can take a gate without an enable from a port. Each
+register of ``u_axi`` and ``u_csr`` loads at an edge that an
+``s_axi_*valid`` input decides, and the registered readies that qualify
+those inputs are high in idle. A gate enabled by registers alone would
+therefore be open in idle and save nothing there.
+
+The idle power of each unit that release 1.2 clocks on every edge was
+measured at TT (run record R16) and is given in the following table. The
+figures are the units' dynamic power in the idle condition of section 9.
+Clock buffers without a unit prefix stand in the last row.
+
+======================== ======== ========= =============
+Unit                     Clock    Flops 1.2 Idle 1.2
+======================== ======== ========= =============
+u_axi                    axi_clk  68        61 uW
+u_csr                    axi_clk  23        21 uW
+u_bridge                 core_clk 14        25 uW
+u_pack                   core_clk 1,138     2.03 mW
+u_cov[0:7]               core_clk 8 x 139   1.83 mW
+u_eig[0:3]               core_clk 4 x 267   1.82 mW
+u_select                 core_clk 646       1.16 mW
+u_ingest                 core_clk 622       1.11 mW
+u_coef                   core_clk 521       0.93 mW
+u_bcast                  core_clk 442       0.79 mW
+u_seq                    core_clk 123       0.22 mW
+clock tree, no unit      both               4.86 mW
+======================== ======== ========= =============
+
+The leakage of the whole block at TT is 1.86 mW in the same run, of which
+1.68 mW is the banks' typical model, so in release 1.2 the free-running
+clocks set most of the idle power.
+
+An axi_clk unit is to be gated where its measured idle clock power exceeds
+90 uW, 5% of the block's leakage at TT. ``u_axi`` (61 uW) and ``u_csr``
+(21 uW) are below it, and both stay free-running in release 2.0. Should the measured figure of a unit exceed it, its gate still needs
+an enable that is high before every handshake edge, and only the valid
+inputs give one. Section 8.1 excludes enables from ports, so such a gate
+comes with a handshake that raises each ready after its valid. That moves
+AXI cycles and is not part of release 2.0.
 
 9. Power and IR budget
 ======================
@@ -610,8 +1066,38 @@ there. Without the bank clock gates the free-running clocks of the thirteen
 banks would draw about 52 mW more (1.345 pJ on each rising and each falling
 edge, 13 banks, 1.47456 GHz), so every bank clock is gated.
 
-The engine runs a few microseconds per CSI occasion and idles between
-occasions, so leakage dominates its energy. Timing is closed first at SS and
+The engine runs about 2 us per report and idles between CSI occasions,
+so its energy in a handset is mostly its idle energy. Release 1.2 draws
+16.72 mW in idle at TT, of which leakage is 1.86 mW (11.1%). The
+free-running registers and the clock tree above them take the rest, so
+release 1.2 does not have the leakage-dominated idle that this section
+first assumed. One report takes 95.64 nJ at TT from the START write to the
+last word, with the banks by their own models (run record R16). Sign-off's
+workload power adds the fixed 49 mW bank budget above whatever the banks
+do, and is not an energy per report. Release 2.0 gates the free-running
+units (section 8.1) so that leakage is at least half of the idle power.
+
+The conditions of these figures are defined as follows, at TT and 0.7 V
+with the database's extracted parasitics, from a zero-delay simulation of
+the routed netlist.
+
+========= ==================================================================
+Condition Definition
+========= ==================================================================
+idle      both clocks at their full rates and both resets released, one
+          complete report finished with DONE set and irq high, no beat on
+          the west stream, no AXI transfer, scan_en low; power taken over
+          at least 2,000 core_clk cycles that start 100 cycles after the
+          report's last word
+ingest    one covariance set and one eigenvector set arriving on the west
+          stream while no report runs; measured and reported, with no
+          target
+report    the energy from the edge that takes the START write to the edge
+          that loads the last word, 3,000 cycles at 16 lanes, with the
+          banks by their own Liberty models
+========= ==================================================================
+
+Timing is closed first at SS and
 FF, and leakage is then recovered by Vt swaps on the routed database, to at
 most 32% SLVT and at least 35% RVT of the placed standard cells without
 taps, fill or decap, with no negative slack at either corner. The recovery
@@ -742,7 +1228,9 @@ carrier and configuration when ``report_valid`` is 0.
 The releases of the block are listed in the following table. Release 1.1
 is made as an engineering change on the routed database of release 1.0,
 as described in the Piestewa-CSI release 1.1 engineering change, and
-release 1.2 as a change on the spare cells of release 1.1.
+release 1.2 as a change on the spare cells of release 1.1. Release 2.0 is a
+new layout from synthesis of the RTL of release 1.2 with the clock gates of
+section 8.
 
 ======= ========== ==========================================================
 Release VERSION    Change
@@ -754,9 +1242,17 @@ Release VERSION    Change
 1.2     0x03       STATUS bits 7:4 read NEXT_SEQ, the SEQ of the next frame
                    (interface specification, section 4.6), built from spare
                    cells of release 1.1 in metal only
+2.0     0x03       the units that release 1.2 clocks on every edge are
+                   clock-gated (section 8), with the function, register map
+                   and port cycles of release 1.2
 ======= ========== ==========================================================
 
 The change of release 1.1 adds 59 cells and removes 17 in the units u_pack
 and u_axi and at the input buffers of the read address, and adds 936 spare
 cells in 52 islands. The placed standard cells are 89,412, with 9.0% SLVT
 and 69.1% RVT (run record R14).
+
+Release 2.0 keeps VERSION at 0x03, because neither a register nor a port
+cycle changes, so software cannot tell releases 1.2 and 2.0 apart. It adds
+76 clock gates and leaves 235 flip-flops free-running besides the eight of
+the reset synchronizers, against 5,777 in release 1.2.
