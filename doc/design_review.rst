@@ -198,7 +198,7 @@ each, are given in the following table.
 No.  Failing case                                 Severity Fix or answer                                Covered by
 ==== ============================================ ======== ============================================ ========================================
 N1   The nine flavour swaps of the first map are  high     the map moves word0 and read0 to island i45  make metal-trial (routed step); frozen
-     not needed: routed in metal alone, only                and read7 to i46 and drops the swaps; the    base_layers and goal cells_resized 0 of
+     not needed: routed in metal alone, only               and read7 to i46 and drops the swaps; the    base_layers and goal cells_resized 0 of
      VERSION bit 0 missed (-4.48 ps), and with             trial routes the map and fails a swap that   the sign-off of release 1.2 (R15)
      three gates moved every path kept its guard           is not needed
 N2   New wires slow endpoints that pass no spare  high     not fixed: the rule is that of the closure   R15, section 5 (a comparison, not a
@@ -234,7 +234,84 @@ N8   Before the netlist changes, the map is       low      the proof follows the
                                                            logic matched and was not added to the flow
 N9   The trial judges no hold at SS per endpoint  low      answer: hold is judged at FF; the worst      R15, section 5
                                                            hold at SS stays +26.01 ps
-N10  The interface specification did not say     low      a sentence in section 4.6 of the interface   not covered: no bench read aims at the
+N10  The interface specification did not say      low      a sentence in section 4.6 of the interface   not covered: no bench read aims at the
      what a read returns around the edge at                specification                                edges just before and after the count
      which the count advances                                                                           advances
 ==== ============================================ ======== ============================================ ========================================
+
+5. Release 2.0
+==============
+
+Release 2.0 gates the units that release 1.2 clocks on every edge
+(specification, sections 8.1 to 8.6). The plan came with five findings of
+its first review, given in the following table with their fixes and the
+tests or runs that cover them.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+P1   A gate that shuts on its triggering event    high     each enable is the OR of every load          the twelve bench runs on the release 2.0
+     misses the edges at which its registers               condition with its tails (request and        RTL (workload and streams among them);
+     load: a wrapper's read data two edges after           read_done in the wrappers, head_valid in     the wrapper and ingest unit benches; the
+     the request, word 67 of a covariance set;             u_ingest, rpt_valid in u_pack); no request   idle power by unit of release 2.0
+     a request left asserted keeps a bank                  stays asserted in idle (``reads_idle``,
+     clocked in idle                                       ``coef_idle``)
+P2   Registers that keep their own hold under a   high     a register whose load condition is its       mutants check of csi_engine_gated on
+     gate let a mutant of the enable survive,              gate's enable loads on every gated edge      the release 2.0 RTL (passed, survivors
+     because mutants are drawn from the RTL                with no hold multiplexer; mutants of the     below)
+     without assertions and the bench is locked            release 2.0 RTL run in CI
+P3   Cell models from Liberty leave the clock     high     every master has a model, the clock gates    make idle-power-fault-gate (a gate held
+     gates out and cover one flavour, so the               their latch model and all three flavours;    open raises its unit's idle power from
+     idle figure would read low whatever the               a master without a model fails the script    0.000 to 6.103 mW, R16)
+     enables do
+P4   Sign-off's workload power adds 49 mW of      medium   the energy of one report comes from the      R16; specification, section 9
+     bank budget whatever the banks do, so an              project's script, START to the last word,
+     energy per report from it is about twice              with the budget given apart
+     that of the logic and banks
+P5   The locked copy held tb/ alone, so a third   medium   the lock holds tb/, tests/cases/ and both    sign-off's lock check; make
+     patch or an edit of either patch could                patches; the third patch changes no bench    gated-bench-identity, seen to fail by
+     change the bench of release 2.0                       file, and a make check compares the patched  make gated-bench-identity-fault
+                                                           benches of releases 1.2 and 2.0
+==== ============================================ ======== ============================================ ========================================
+
+The plan was then read against the requirements and the RTL of release
+1.2 by a reviewer who had no part in it, before its RTL was written. The
+findings and what was done about each are given in the following table.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix or answer                                Covered by
+==== ============================================ ======== ============================================ ========================================
+Q1   The hold budget at the bank inputs left out  medium   section 8.4 gives the budget with the        hold check of the sign-off of release
+     the 5% derates on the two clock paths,                derates (a lead of 24 to 29 ps at FF is      2.0
+     which share only the port: a 13 ps lead at            needed, about what 50 ps at SS gives); hold
+     FF does not hold                                      repair at FF closes a bank input that misses
+Q2   Enables wider than the load conditions give  medium   answered by measurement: the mutants check   mutants check of csi_engine_gated on
+     mutants that no port shows, and a held-open           of the release 2.0 RTL passed; section 8.3   the release 2.0 RTL; survivor 13 listed
+     sequencer gate shows only 5,194 idle cycles           no longer counts the sequencer gate among    in the README
+     after a report                                        the gates that the ports show
+Q3   The new ports break the unit benches that    medium   the third patch updates tests/unit: every    make gated-units
+     connect with ``.*`` and leave scan_en                 new port connected, scan_en tied low,
+     floating elsewhere                                    core_busy from each bench's busy window,
+                                                           checks added for gated clock edges in idle
+Q4   u_pack's wide, field-input and stream gates  low      not adopted; the rule in section 8.1 is      none
+     hang on the tree although their enables lie           worded "may", and the three gates stay on
+     within core_busy                                      the tree at the cost of their own clock pins
+Q5   The idle estimate of section 8.6 had         low      section 8.6 gives the measured idle power    R16
+     arithmetic slips, left out the bank gates             by unit of R16 in place of the estimate
+     and rested on the banks' typical model
+Q6   Most off rules restate their own enable and  low      each gated group has a hold assertion: with  unit benches of the release 2.0 sources,
+     cannot fail                                           its gate off, the value that release 1.2     each hold assertion seen to fail on a
+                                                           would load equals the one held               register made to load in idle
+Q7   The count of u_seq was specified without     low      the count resets to 0, and every schedule    xcheck and random-start runs of the
+     its reset, and decodes without core_busy              decode keeps core_busy as in release 1.2     release 2.0 sources
+     could fire in idle after a reset
+==== ============================================ ======== ============================================ ========================================
+
+The mutants check of the release 2.0 RTL drew one survivor in the new
+logic. Survivor 13 removes the reset from the enable of the coefficient
+store's read data gate (``sram_64x256``, ``read_enable | reset``), so that
+``rd_data`` keeps its value through a core reset. Every read of it follows
+a fresh load, so no port shows the difference. A four-state bench check
+that every wrapper's ``rd_data`` is known after each reset from a random
+start state would catch it. The bench is locked for release 2.0, so the
+survivor stays listed.
