@@ -8,12 +8,20 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set build $::env(BUILD)
 file mkdir $build/reports
 
+# The placement stage sources this file on its open design with
+# spare_stage set to place. Alone, it adds the islands to ECO_INPUT.
+if {![info exists spare_stage]} {
+    set spare_stage eco
+}
+
 # Typical views give the spares' leakage at the corner at which the block
 # idles. The placement steps need no timing.
-foreach lib [concat $::env(TT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-    read_liberty $lib
+if {$spare_stage eq "eco"} {
+    foreach lib [concat $::env(TT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+        read_liberty $lib
+    }
+    read_db $::env(ECO_INPUT)
 }
-read_db $::env(ECO_INPUT)
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -161,6 +169,11 @@ for {set row 0} {$row < $island_rows} {incr row} {
 # one lies farther than the reach less a margin for the legalizer, an island
 # is added at the free bin nearest to it.
 set reach_margin 3.0
+
+# Ahead of the clock tree the islands keep the number of the release 1.1
+# change, and any short of it go to the logic farthest from the others.
+set island_target [expr {$spare_stage eq "place" ? 52 : 0}]
+
 set corners {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -194,7 +207,7 @@ while {1} {
         }
     }
     lassign $farthest distance target_x target_y
-    if {$distance <= $spare_reach - $reach_margin} {
+    if {$distance <= $spare_reach - $reach_margin && [llength $islands] >= $island_target} {
         break
     }
     lassign [free_bin $target_x $target_y] x y
@@ -202,6 +215,11 @@ while {1} {
     lappend islands [list $name $x $y added $target_x $target_y]
     puts [format "spares: %s added for the logic at %.2f %.2f, %.2f um from the grid islands" \
         $name $target_x $target_y $distance]
+}
+
+if {$island_target && [llength $islands] != $island_target} {
+    puts "spares: FAIL [llength $islands] islands, where the release 1.1 change has $island_target"
+    exit 1
 }
 
 # ----------------------------------------------------------------------------
@@ -299,7 +317,12 @@ dict for {name record} $base {
 check_placement -verbose
 
 # Nets take dont_touch last, since a dont_touch net refuses new pins.
+# Spare flops placed ahead of the clock tree stay free of it, because the
+# tree builder stops on a dont_touch flop (ODB-0370).
 foreach inst $spares {
+    if {$spare_stage eq "place" && [[$inst getMaster] isSequential]} {
+        continue
+    }
     $inst setDoNotTouch 1
 }
 foreach net $tie_nets {
@@ -337,8 +360,10 @@ if {$moved || $intruders} {
     exit 1
 }
 
-write_db $::env(ECO_OUTPUT).odb
-write_def $::env(ECO_OUTPUT).def
+if {$spare_stage eq "eco"} {
+    write_db $::env(ECO_OUTPUT).odb
+    write_def $::env(ECO_OUTPUT).def
+}
 
 # ----------------------------------------------------------------------------
 # Reach
@@ -400,34 +425,45 @@ foreach inst [$block getInsts] {
 # Leakage at TT
 # ----------------------------------------------------------------------------
 
-set scene [get_scenes *]
+# The placement stage times at SS alone, so its report gives no leakage.
 set leakage [dict create]
-foreach inst $spares {
-    set master [[$inst getMaster] getName]
-    set power [sta::instance_power [get_cells [$inst getName]] $scene]
-    dict set leakage $master [expr {([dict exists $leakage $master] ? [dict get $leakage $master] : 0.0) + [lindex $power 2]}]
+if {$spare_stage eq "eco"} {
+    set scene [get_scenes *]
+    foreach inst $spares {
+        set master [[$inst getMaster] getName]
+        set power [sta::instance_power [get_cells [$inst getName]] $scene]
+        dict set leakage $master [expr {([dict exists $leakage $master] ? [dict get $leakage $master] : 0.0) + [lindex $power 2]}]
+    }
 }
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-set report [open $build/reports/eco_spares.txt w]
-puts $report "Spare cells added to $::env(ECO_INPUT)"
+if {$spare_stage eq "eco"} {
+    set report [open $build/reports/eco_spares.txt w]
+    puts $report "Spare cells added to $::env(ECO_INPUT)"
+} else {
+    set report [open $build/reports/spares.txt w]
+    puts $report "Spare cells added to the placed design"
+}
 puts $report ""
 puts $report [format "%-24s %s" islands [llength $islands]]
 puts $report [format "%-24s %s" "spare cells" [llength $spares]]
 puts $report [format "%-24s %d" "base standard cells" $cells]
 puts $report [format "%-24s %.2f%%" "spares over base cells" [expr {100.0 * [llength $spares] / $cells}]]
 puts $report [format "%-24s %.2f um (%s)" "farthest cell" $farthest $farthest_cell]
-puts $report [format "%-24s %.3f nW (timer, inputs tied low)" "leakage TT" \
-    [expr {1e9 * [tcl::mathop::+ 0.0 {*}[dict values $leakage]]}]]
+if {[dict size $leakage]} {
+    puts $report [format "%-24s %.3f nW (timer, inputs tied low)" "leakage TT" \
+        [expr {1e9 * [tcl::mathop::+ 0.0 {*}[dict values $leakage]]}]]
+}
 
 puts $report ""
 puts $report [format "%-7s %-22s %10s %8s %14s" kind master "per island" total "leakage nW"]
 foreach {kind master count} [concat $spare_kinds [list tie $tie_master 2]] {
-    puts $report [format "%-7s %-22s %10d %8d %14.4f" $kind $master $count \
-        [expr {$count * [llength $islands]}] [expr {1e9 * [dict get $leakage $master]}]]
+    set power [expr {[dict exists $leakage $master] ? [format %.4f [expr {1e9 * [dict get $leakage $master]}]] : "-"}]
+    puts $report [format "%-7s %-22s %10d %8d %14s" $kind $master $count \
+        [expr {$count * [llength $islands]}] $power]
 }
 
 puts $report ""

@@ -36,8 +36,12 @@ foreach pin $bank_pins {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         error "cts: [get_full_name $pin] is not clocked through a clock gate"
     }
-    $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
     set clock_input [$gate findITerm CLK]
+    set clock_root [$clock_input getNet]
+    if {[$clock_root getBTerms] eq "" || [[lindex [$clock_root getBTerms] 0] getName] ne "core_clk"} {
+        error "cts: [$gate getName] is clocked by [$clock_root getName], and the bank branch would take it off that gate"
+    }
+    $gate swapMaster [[ord::get_db] findMaster $bank_gate_cell]
     $clock_input disconnect
     $clock_input connect $bank_net
 }
@@ -186,6 +190,62 @@ puts $report [format "axi_clk mean register arrival %.1f ps, %d delay buffers" \
 close $report
 
 report_clock_latency > $build/reports/cts_latency.txt
+
+# GATE_REPORT=1 lists every clock gate with the clock pins that its tree
+# reaches, their mean place and the buffer levels below the gate.
+proc gate_tree {net level} {
+    set sinks {}
+    set levels $level
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lassign [gate_tree [$output getNet] [expr {$level + 1}]] below deeper
+                lappend sinks {*}$below
+                set levels [expr {max($levels, $deeper)}]
+            }
+        }
+    }
+    return [list $sinks $levels]
+}
+
+if {[info exists ::env(GATE_REPORT)] && $::env(GATE_REPORT)} {
+    set dbu [$block getDefUnits]
+    set report [open $build/reports/cts_gates.txt w]
+    puts $report [format "%-34s %-20s %8s %8s %6s %8s %8s %8s %6s  %s" gate master x y sinks \
+        "mean x" "mean y" distance levels "clock from"]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [gate_tree [[$inst findITerm GCLK] getNet] 0] sinks levels
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $sinks {
+            set box [$sink getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        lassign [$inst getLocation] x y
+        set count [expr {max(1, [llength $sinks])}]
+        set mean_x [expr {$sum_x / $count / $dbu}]
+        set mean_y [expr {$sum_y / $count / $dbu}]
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        set source [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
+        puts $report [format "%-34s %-20s %8.2f %8.2f %6d %8.2f %8.2f %8.2f %6d  %s" [$inst getName] \
+            [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $sinks] \
+            $mean_x $mean_y [expr {hypot(double($x) / $dbu - $mean_x, double($y) / $dbu - $mean_y)}] $levels $source]
+    }
+    close $report
+}
+
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $build/reports/cts_hold_paths.txt
 report_checks -path_delay max -path_group core_clk -group_path_count 5 \

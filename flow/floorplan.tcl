@@ -55,6 +55,22 @@ set root [expr {sqrt(36.0 * $margin * $margin - 8.0 * (4.0 * $margin * $margin -
 set die_height [expr {ceil((6.0 * $margin + $root) / 4.0 / $step) * $step}]
 set die_width  [expr {$aspect_ratio * $die_height}]
 
+# FLOORPLAN_REFERENCE names the floorplan DEF of release 1.0. A layout of
+# later RTL takes its die and its pins from there, because its own cell
+# area would size another die and its netlist would order the pins anew.
+set reference ""
+if {[info exists ::env(FLOORPLAN_REFERENCE)] && $::env(FLOORPLAN_REFERENCE) ne ""} {
+    set channel [open $::env(FLOORPLAN_REFERENCE) r]
+    set reference [read $channel]
+    close $channel
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $reference -> reference_units] ||
+        ![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $reference -> width height]} {
+        error "floorplan: no units or die area in $::env(FLOORPLAN_REFERENCE)"
+    }
+    set die_width  [expr {double($width) / $reference_units}]
+    set die_height [expr {double($height) / $reference_units}]
+}
+
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -197,7 +213,23 @@ set_io_pin_constraint -pin_names $axi_ports \
     -region top:[expr {$middle + $axi_window_start}]-[expr {$die_width - 2.0}]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:*
 
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -corner_avoidance 2.0
+if {$reference eq ""} {
+    place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -corner_avoidance 2.0
+} else {
+    regexp {\nPINS \d+ ;(.*?)\nEND PINS} $reference -> pin_section
+    set pins [regexp -all -inline \
+        {\n    - (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+        $pin_section]
+    foreach {match name layer x0 y0 x1 y1 x y} $pins {
+        place_pin -pin_name $name -layer $layer -placed_status \
+            -location [list [expr {($x + ($x0 + $x1) / 2.0) / $reference_units}] \
+                            [expr {($y + ($y0 + $y1) / 2.0) / $reference_units}]] \
+            -pin_size [list [expr {double($x1 - $x0) / $reference_units}] [expr {double($y1 - $y0) / $reference_units}]]
+    }
+    if {[llength $pins] / 9 != [llength [$block getBTerms]]} {
+        error "floorplan: [expr {[llength $pins] / 9}] pins in $::env(FLOORPLAN_REFERENCE), [llength [$block getBTerms]] ports"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Taps

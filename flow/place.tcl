@@ -33,6 +33,17 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# PLACED_SPARES=1 adds the spare islands of the release 1.1 change here,
+# ahead of the clock tree, so that no spare flop joins a tree or a chain.
+if {[info exists ::env(PLACED_SPARES)] && $::env(PLACED_SPARES)} {
+    set spare_stage place
+    source [file join [file dirname [info script]] .. eco spares.tcl]
+}
+
 run_hook place
 save_stage place
 

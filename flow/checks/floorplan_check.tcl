@@ -428,6 +428,129 @@ if {!$spare_count} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare reach by kind
+# ----------------------------------------------------------------------------
+
+# SPARE_KINDS=1 measures, for spares that the flow placed, the distance from
+# every other standard cell to the nearest spare of each kind, and names the
+# bins of 20 rows that hold cells beyond the reach. Every input of a spare
+# must stay on a tie net of its own island, so that no spare flop takes a
+# clock or a place on a chain.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Islands are taken in order of distance from the cell, until none can
+# hold a nearer spare of any kind: {kind distance ...}
+proc nearest_by_kind {x y} {
+    set order {}
+    dict for {island point} $::island_points {
+        lassign $point island_x island_y
+        lappend order [list [expr {hypot($x - $island_x, $y - $island_y)}] $island]
+    }
+    set nearest [dict create]
+    foreach item [lsort -real -index 0 $order] {
+        lassign $item distance island
+        if {[dict size $nearest] == [llength $::kinds] &&
+            $distance - $::island_extent >= [tcl::mathfunc::max {*}[dict values $nearest]]} {
+            break
+        }
+        foreach {kind spare_x spare_y} [dict get $::island_spares $island] {
+            set reach [expr {hypot($x - $spare_x, $y - $spare_y)}]
+            if {![dict exists $nearest $kind] || $reach < [dict get $nearest $kind]} {
+                dict set nearest $kind $reach
+            }
+        }
+    }
+    return $nearest
+}
+
+if {$spare_count && [info exists ::env(SPARE_KINDS)] && $::env(SPARE_KINDS)} {
+    set island_spares [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(i\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> island kind] || $kind eq "tie"} {
+            continue
+        }
+        dict lappend island_spares $island $kind {*}[centre $inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {![regexp "^spare_${island}_low_\\d+\$" $net_name]} {
+                fail "[$inst getName] input [[$iterm getMTerm] getName] on $net_name, not on a tie net of $island"
+            }
+        }
+    }
+
+    # Island points and the largest distance of a spare from its point
+    set island_points [dict create]
+    set island_extent 0.0
+    set kinds {}
+    dict for {island spares} $island_spares {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach {kind x y} $spares {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend kinds $kind
+        }
+        set number [expr {[llength $spares] / 3}]
+        set point_x [expr {$sum_x / $number}]
+        set point_y [expr {$sum_y / $number}]
+        dict set island_points $island [list $point_x $point_y]
+        foreach {kind x y} $spares {
+            set island_extent [expr {max($island_extent, hypot($x - $point_x, $y - $point_y))}]
+        }
+    }
+    set kinds [lsort -unique $kinds]
+
+    set bin_size [expr {20 * $row_height}]
+    foreach kind $kinds {
+        set kind_farthest($kind) {0.0 {} 0 0}
+        set kind_bins($kind) [dict create]
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] ||
+            [string match spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [centre $inst] x y
+        dict for {kind reach} [nearest_by_kind $x $y] {
+            if {$reach > [lindex $kind_farthest($kind) 0]} {
+                set kind_farthest($kind) [list $reach [$inst getName] $x $y]
+            }
+            if {$reach > $spare_reach} {
+                set key [expr {int($x / $bin_size)}],[expr {int($y / $bin_size)}]
+                lassign [expr {[dict exists $kind_bins($kind) $key] ? [dict get $kind_bins($kind) $key] : {0 0.0}}] cells worst
+                dict set kind_bins($kind) $key [list [incr cells] [expr {max($worst, $reach)}]]
+            }
+        }
+    }
+
+    foreach kind $kinds {
+        lassign $kind_farthest($kind) reach cell x y
+        puts [format "spares: reach of %-6s %6.2f um, farthest cell %s at %.2f %.2f" $kind $reach $cell $x $y]
+        set beyond 0
+        foreach key [lsort -dictionary [dict keys $kind_bins($kind)]] {
+            lassign [split $key ,] bin_x bin_y
+            lassign [dict get $kind_bins($kind) $key] cells worst
+            incr beyond $cells
+            puts [format "spares: %-6s beyond %.0f um in %.2f %.2f to %.2f %.2f, %d cells, up to %.2f um" \
+                $kind $spare_reach [expr {$bin_x * $bin_size}] [expr {$bin_y * $bin_size}] \
+                [expr {($bin_x + 1) * $bin_size}] [expr {($bin_y + 1) * $bin_size}] $cells $worst]
+        }
+        if {$beyond} {
+            fail [format "%d cells farther than %.0f um from a spare of kind %s, up to %.2f um (%s)" \
+                $beyond $spare_reach $kind $reach $cell]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import json
+import os
 import re
 import sys
 from fnmatch import fnmatchcase
@@ -84,12 +85,19 @@ for match in re.finditer(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", header, r
     else:
         inputs.update(f"{port}[{bit}]" for bit in range(int(low), int(high) + 1))
 
+# Spare flops that the flow placed (PLACED_SPARES=1) have their clock pin
+# on a tie net, so the timer lists them as unclocked. Any other unclocked
+# pin fails.
+spare_clocks = os.environ.get("PLACED_SPARES") == "1"
+tied_spares = 0
 section = None
 for line in (build / "reports" / "route_setup_check.txt").read_text().splitlines():
     heading = re.match(r"Warning: There (?:are|is) (\d+) (.*)\.", line)
     item = line.strip()
     if heading:
         section = heading.group(2)
+        if "unclocked" in section and spare_clocks:
+            continue
         if "missing" not in section and "unconstrained" not in section:
             judge(True, "constrained", "*", f"{heading.group(1)} {section}")
     elif not section or not item:
@@ -100,6 +108,12 @@ for line in (build / "reports" / "route_setup_check.txt").read_text().splitlines
         judge(True, "constrained", "*", f"port {item}: {section}")
     elif "unconstrained" in section:
         judge(item not in inputs, "constrained", "*", f"unconstrained endpoint {item}")
+    elif "unclocked" in section:
+        spare = re.fullmatch(r"spare_i\d+_sdfh_\d+/CLK", item) is not None
+        tied_spares += spare
+        judge(not spare, "constrained", "*", f"unclocked register pin {item}")
+if spare_clocks:
+    print(f"note    {tied_spares} spare flop clock pins on tie nets, not timed")
 
 unmatched = [line for line in (build / "logs" / "route.log").read_text().splitlines()
              if re.search(r"WARNING STA-\d+\].* not found", line)]
