@@ -12,6 +12,7 @@ include eco/eco.mk
 include eco/release.mk
 include eco/release_1_2_checks.mk
 include eco/release_1_2.mk
+include eco/release_2_0.mk
 include flow/power.mk
 
 .PHONY: test model units xcheck random_start bench function early signoff-early clean-signoff signoff
@@ -21,18 +22,33 @@ include flow/power.mk
 # ----------------------------------------------------------------------------
 
 # The flow runs at full size through detailed routing, and its routed
-# netlist is proved against the RTL.
+# netlist is proved against the RTL. Release 2.0, a layout of its own, runs
+# its steps in a second lane beside those of releases 1.0 to 1.2, each lane
+# on the thread count of the release run, and each lane keeps its log.
 TEST_STEPS := model units xcheck function route flow-check route-check scan-check equivalence early \
               eco-units eco-bench metal-units metal-bench
+GATED_TEST_STEPS := gated-units gated-bench-identity gated-bench-identity-fault gated-function \
+                    gated-route gated-flow-check gated-route-check gated-equivalence gated-early
+TEST_LOGS := $(BUILD)/test
+
+.PHONY: test-lane
 
 test:
+	@mkdir -p $(TEST_LOGS)
+	@$(MAKE) --no-print-directory test-lane STEPS="$(TEST_STEPS)" > $(TEST_LOGS)/releases_1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory test-lane STEPS="$(GATED_TEST_STEPS)" > $(TEST_LOGS)/release_2_0.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	for log in releases_1 release_2_0; do echo "== lane $$log"; cat $(TEST_LOGS)/$$log.log; done; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+
+test-lane:
 	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	    echo "== make $$step"; \
+	for step in $(STEPS); do \
+	    echo "== make $$step ($$(date -u +%H:%M:%S))"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== make $$step FAILED"; fi; \
 	done; \
-	echo "test: $$passed passed, $$failed failed"; \
+	echo "test: $$passed passed, $$failed failed ($$(date -u +%H:%M:%S))"; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
@@ -80,18 +96,19 @@ early: $(BUILD)/place.def
 # release bars.
 SIGNOFF_CHECKS  := flow-check route-check vt-check vt-check-recovered scan-check equivalence \
                    xcheck random_start
-SIGNOFF_CONFIGS := $(CONFIG) signoff/csi_engine_recovered.toml $(ECO_CONFIG) $(METAL_CONFIG)
+SIGNOFF_CONFIGS := $(CONFIG) signoff/csi_engine_recovered.toml $(ECO_CONFIG) $(METAL_CONFIG) $(GATED_CONFIGS)
 SIGNOFF_ARGS    ?=
 HANDOFF_NETLIST := SCAN_NETLIST=$(BUILD)/recovered.v EQUIVALENCE_NETLIST=$(BUILD)/recovered.v
 
 # The closed layout's GDS is signed off as well as the recovered one's,
 # which the views bring. The release 1.1 ECO runs on the recovered
 # database, and its own checks and configuration follow those of 1.0.
-signoff: gds views doc/layout.png eco-gds eco-views doc/eco_spares.png metal-gds metal-views
+signoff: gds views doc/layout.png eco-gds eco-views doc/eco_spares.png metal-gds metal-views \
+         gated-gds gated-views
 	@failed=0; \
-	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS) $(GATED_CHECKS) $(POWER_CHECKS); do \
 	    echo "== make $$check"; \
-	    case $$check in eco-*|metal-*|fingerprint-*|spare-*) netlists= ;; *) netlists="$(HANDOFF_NETLIST)" ;; esac; \
+	    case $$check in eco-*|metal-*|fingerprint-*|spare-*|gated-*|idle-*) netlists= ;; *) netlists="$(HANDOFF_NETLIST)" ;; esac; \
 	    if $(MAKE) --no-print-directory $$check $$netlists; then :; \
 	    elif cat signoff/pending tb/pending 2>/dev/null | grep -q "^$$check "; then echo "== $$check open, as the pending list says"; \
 	    else failed=$$((failed + 1)); echo "== make $$check FAILED"; fi; \

@@ -183,3 +183,49 @@ idle-power-fault-gate:
 	else \
 	    echo "idle-power-fault-gate: FAIL, the open gate does not show"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Releases and the idle target
+# ----------------------------------------------------------------------------
+
+# Both hand-off databases are measured in make signoff. Release 2.0 must
+# spend at least half of its idle power in leakage (specification,
+# section 9). Release 1.2 is measured for comparison and has no target.
+POWER_RELEASE_1_2     := $(BUILD)/power/release_1_2
+POWER_RELEASE_2_0     := $(BUILD)/power/release_2_0
+POWER_LEAKAGE_SHARE   := 0.5
+POWER_CHECKS          := idle-power-release-1-2 idle-power-release-2-0 idle-power-fault-activity \
+                         idle-power-gated-fault idle-target idle-target-fault
+
+.PHONY: idle-power-release-1-2 idle-power-release-2-0 idle-power-gated-fault idle-target idle-target-fault
+
+idle-power-release-1-2:
+	@$(MAKE) --no-print-directory idle-power POWER_DATABASE=$(METAL_DIR)/final POWER_OUT=$(POWER_RELEASE_1_2)
+
+idle-power-release-2-0:
+	@$(MAKE) --no-print-directory idle-power POWER_DATABASE=$(GATED_DIR)/recovered POWER_OUT=$(POWER_RELEASE_2_0)
+
+# A gate of release 2.0 held open must show in its unit's idle power.
+idle-power-gated-fault:
+	@$(MAKE) --no-print-directory idle-power-fault-gate POWER_DATABASE=$(GATED_DIR)/recovered \
+	    POWER_OUT=$(POWER_RELEASE_2_0) POWER_FAULT_GATE='u_bcast\.u_gate\..*' POWER_FAULT_UNIT=u_bcast
+
+# Leakage share of the idle power, from the table of a measured database
+define idle_share
+	awk -F'\t' -v label=$(2) -v floor=$(3) \
+	    '$$1 == "idle" && $$2 == "total" && $$3 == "all" {found = 1; share = $$7 / $$9; \
+	        printf "idle-target: %s idle %.3f mW, leakage %.3f mW, share %.1f%%\n", label, $$9, $$7, 100 * share} \
+	    END {if (!found) {print "idle-target: FAIL no idle total in " FILENAME; exit 2} \
+	        if (floor != "" && share < floor) {printf "idle-target: FAIL %s leakage share under %.0f%%\n", label, 100 * floor; exit 1}}' $(1)
+endef
+
+idle-target:
+	@$(call idle_share,$(POWER_RELEASE_1_2)/power.tsv,release-1.2,)
+	@$(call idle_share,$(POWER_RELEASE_2_0)/power.tsv,release-2.0,$(POWER_LEAKAGE_SHARE))
+
+# The rule applied to release 1.2, which is not gated, must fail.
+idle-target-fault:
+	@if $(call idle_share,$(POWER_RELEASE_1_2)/power.tsv,release-1.2,$(POWER_LEAKAGE_SHARE)); then \
+	    echo "idle-target-fault: FAIL, the target passed release 1.2"; exit 1; \
+	fi; \
+	echo "idle-target-fault: the target refuses release 1.2, as it must"
