@@ -29,6 +29,36 @@ csi_engine_eco,setup_slack_ns,0.002024
 csi_engine_eco,synth_cells,78857
 csi_engine_eco,timed_endpoints,61893
 csi_engine_eco,wire_length_um,512633
+csi_engine_gated,bench_report_cycles,3000
+csi_engine_gated,cell_area_um2,13106.7
+csi_engine_gated,core_area_um2,39423.7
+csi_engine_gated,die_area_um2,40339.4
+csi_engine_gated,die_aspect,2
+csi_engine_gated,excepted_endpoints,16
+csi_engine_gated,exceptions,9
+csi_engine_gated,hold_slack_ns,0.009052
+csi_engine_gated,max_delays_ns,2.0345
+csi_engine_gated,period_ns,0.678168
+csi_engine_gated,power_mw,87.0822
+csi_engine_gated,setup_slack_ns,0.013829
+csi_engine_gated,synth_cells,74709
+csi_engine_gated,timed_endpoints,62093
+csi_engine_gated,wire_length_um,508420
+csi_engine_gated_recovered,bench_report_cycles,3000
+csi_engine_gated_recovered,cell_area_um2,13106.7
+csi_engine_gated_recovered,core_area_um2,39423.7
+csi_engine_gated_recovered,die_area_um2,40339.4
+csi_engine_gated_recovered,die_aspect,2
+csi_engine_gated_recovered,excepted_endpoints,16
+csi_engine_gated_recovered,exceptions,9
+csi_engine_gated_recovered,hold_slack_ns,0.009063
+csi_engine_gated_recovered,max_delays_ns,2.0345
+csi_engine_gated_recovered,period_ns,0.678168
+csi_engine_gated_recovered,power_mw,86.5417
+csi_engine_gated_recovered,setup_slack_ns,0.009739
+csi_engine_gated_recovered,synth_cells,74709
+csi_engine_gated_recovered,timed_endpoints,62093
+csi_engine_gated_recovered,wire_length_um,508420
 csi_engine_metal,bench_report_cycles,3000
 csi_engine_metal,cell_area_um2,13480.5
 csi_engine_metal,core_area_um2,39423.7
