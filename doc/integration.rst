@@ -20,6 +20,14 @@ the south edge. The ports and the register map are given in the
 Piestewa-CSI interface specification, and the function in the Piestewa-CSI
 specification.
 
+The hand-off of release 2.0 is a new layout of the function of release
+1.2 with the free-running units clock-gated, laid out from its own
+synthesis by the flow of release 1.0 on the same outline, pins, macro
+placement and power grid, and then recovered for leakage. Section 11
+gives what release 2.0 changes, from the run record "R17: release 2.0,
+clock gating from synthesis to sign-off". Releases 1.0 to 1.2 stay
+buildable from the same checkout.
+
 The hand-off of release 1.2 is the release 1.1 database with 22 of its
 spare cells wired in on M2 to M7 for NEXT_SEQ and VERSION 0x03. No cell is
 added, removed, moved or resized, and pins, outline, power grid and M8
@@ -727,7 +735,109 @@ XOR2    103        21.31           west edge
 AO22    50         41.62           AXI clock delay cells
 ======= ========== =============== ===============================
 
-11. What was not checked
+11. Release 2.0
+===============
+
+11.1 Function
+-------------
+
+Release 2.0 has the ports, registers, reset behaviour and report timing of
+release 1.2, cycle for cycle, and ID.VERSION still reads 0x03. No register
+tells it from release 1.2. The chip tells the two apart by their hand-off
+files (``views/release_2_0/`` and the GDS, netlist and SPEF that ``make
+gated-views`` writes) and by the idle current. The scan chains are new:
+seven chains of 2,098 or 2,099 flops on core_clk and one of 91 flops on
+axi_clk, stitched in the same order rules as in release 1.0.
+
+11.2 Clock gating
+-----------------
+
+Release 2.0 gates every register group that release 1.2 clocked on every
+edge and that can keep its value (Piestewa-CSI specification, sections 8.1
+to 8.3). The gating structure that the chip's clock and power analysis
+needs is given in the following table.
+
+=============================== ====== ==================== ===============================
+Gates                           Number Master               Clock from
+=============================== ====== ==================== ===============================
+bank macro gates                13     ICGx4_ASAP7_75t_SL   the bank branch of core_clk
+register gates on the tree      25     ICGx1_ASAP7_75t_R    the core_clk register tree
+register gates below a gate     54     ICGx1_ASAP7_75t_R    the output of another gate
+=============================== ====== ==================== ===============================
+
+Every gate's enable is ORed with the registered reset of its domain, so
+every gate passes every edge while its domain is in reset, and every test
+enable is ``scan_en``, so scan shift clocks every flop. 235 flip-flops stay
+on free-running clocks besides the eight of the two reset synchronizers:
+the stream handshake of the ingest unit (138), the START detector (2), the
+sequencer's busy flag and unit enables (4) on core_clk, and the AXI slave
+(68) and register bank (23) on axi_clk. In the idle state of the
+specification, section 9, every gate is off, and only the free-running
+flops, the clock trees above the gates and the gates' clock pins toggle.
+
+The tree builder places each gate with its registers and builds a tree
+below it. The banks keep the early clock of release 1.x, about 53 ps ahead
+of the mean register.
+
+11.3 Timing views
+-----------------
+
+The LEF and the Liberty models of release 2.0 are kept in
+``views/release_2_0/``. ``make gated-views`` writes all its views under
+``<folder>/gated/views``, each Liberty model in a session of its own
+corner, and ``make gated-views-commit`` copies the LEF and both Liberty
+files. Release 2.0 is a new layout, so 1,537 of the 1,684 tables at SS and
+1,426 at FF moved by more than 2 ps. The worst table entry of each port
+group is given in the following table in ps, for release 1.2 and release
+2.0.
+
+========== ================ ============== ==============
+Ports      Arc              SS, 1.2 to 2.0 FF, 1.2 to 2.0
+========== ================ ============== ==============
+est_*      setup            208.0 to 194.5 88.5 to 85.2
+est_*      hold             134.2 to 127.1 95.1 to 99.7
+est_ready  clock to output  828.2 to 791.6 413.8 to 413.2
+s_axi_*    setup            379.6 to 350.5 167.7 to 146.7
+s_axi_*    hold             202.0 to 221.7 141.0 to 153.8
+s_axi_*    clock to output  775.3 to 774.7 395.5 to 399.5
+rpt_*      clock to output  707.8 to 761.7 350.4 to 372.7
+irq        clock to output  707.0 to 718.1 360.5 to 369.1
+core_clk   clock tree path  221.8 to 268.4 172.7 to 193.5
+axi_clk    clock tree path  316.0 to 340.2 193.1 to 206.4
+========== ================ ============== ==============
+
+The report port loses 54 ps of clock-to-output at SS, because its
+registers now sit below a gate, and the clock tree paths grow by 24 to
+47 ps at SS. Sign-off of release 2.0 met the port budgets of section 4.2.
+A chip that timed release 1.2 against its models must time release 2.0
+again with its own.
+
+11.4 Power
+----------
+
+The power of release 2.0 at TT in the conditions of the specification,
+section 9, is given in the following table beside that of release 1.2,
+from ``make idle-power`` on each hand-off database (run records R16 and
+R17). The banks are counted by their own typical Liberty models, so their
+share is an estimate.
+
+========================= ============ ============
+Figure                    Release 1.2  Release 2.0
+========================= ============ ============
+idle power                16.72 mW     3.21 mW
+of which leakage          1.86 mW      1.87 mW
+leakage share in idle     11.1%        58.3%
+ingest power              22.07 mW     10.45 mW
+energy of one report      95.64 nJ     77.00 nJ
+workload power, sign-off  95.86 mW     86.54 mW
+========================= ============ ============
+
+The energy of one report runs from the edge that takes the START write to
+the edge that loads the last word (3,000 cycles). Sign-off's workload
+power adds a fixed 49 mW of bank budget whatever the banks do, so it is no
+measure of energy per report.
+
+12. What was not checked
 ========================
 
 The following items were not checked, or rest on estimates:
@@ -756,3 +866,8 @@ The following items were not checked, or rest on estimates:
 * The trial of release 1.2 judges registers within six gates of a net
   that the change touches, with placement estimates; paths further away
   were judged only by the metal stage's timing and by sign-off.
+* The timing models of release 2.0 were compared with those of release
+  1.2 (section 11.3) and not set beside sign-off's port timing.
+* The lead of each bank's clock over its own wrapper's request registers,
+  which the specification's section 8.4 names, is not reported by the
+  flow; bank input hold is judged by sign-off alone.

@@ -1112,6 +1112,13 @@ can be written and tested apart. Every signal is active high, on core_clk
 unless stated, and driven from a register unless stated. ``reset`` is the
 core domain's registered reset (section 2.2).
 
+In release 2.0 every unit that holds a new gate also takes ``scan_en`` for
+its gates' test enable, and ``u_bcast``, ``u_select`` and ``u_pack`` take
+``core_busy`` from the sequencer as their gate enable. ``u_bridge``,
+``u_bcast`` and ``u_select`` also take ``reset_async``, which only
+disables their assertions during a reset. No other signal of this section
+changes.
+
 10.1 Wrappers
 -------------
 

@@ -48,6 +48,9 @@ R15   997565f, metal alone (scratch)   metal route  -4.48     n/a       +64.3   
 R15   997565f, 9 spare swaps           sign-off     +2.0      0.0       +8.9      0        0         67.1%
 R15   3820e04, trial routed            metal route  +23.5     n/a       +48.8     n/a      0         67.1%
 R15   3820e04, release, metal only     sign-off     +2.0      0.0       +8.9      0        0         67.1%
+R17   acb38a6, gated, global route     global route -7.7      -17.3     -2.4      1        n/a       64.7%
+R17   acb38a6, gated, closed           sign-off     +13.8     0.0       +9.1      0        0         66.2%
+R17   acb38a6, gated, recovered        sign-off     +9.7      0.0       +9.1      0        0         66.2%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -65,7 +68,11 @@ flavour swaps, with setup and hold as the worst paths through a used
 spare (VERSION bit 0 for setup); its second row is the sign-off of that
 first map, with the swaps, in the working copy. The third row is the
 routed step of the trial of the final map, in the same terms, and the
-fourth the sign-off of release 1.2 in the release run.
+fourth the sign-off of release 1.2 in the release run. R16 measured the
+idle power of the release 1.2 database and has no row. R17's first row is
+the global route estimate of release 2.0 before its repair, its second
+the sign-off of the closed layout (slack, electrical and clocks alone) and
+its third the whole sign-off of the recovered layout in the working copy.
 
 ``make test`` from a clean clone of commit 95ede4d, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all fourteen steps, with the
