@@ -51,6 +51,8 @@ R15   3820e04, release, metal only     sign-off     +2.0      0.0       +8.9    
 R17   acb38a6, gated, global route     global route -7.7      -17.3     -2.4      1        n/a       64.7%
 R17   acb38a6, gated, closed           sign-off     +13.8     0.0       +9.1      0        0         66.2%
 R17   acb38a6, gated, recovered        sign-off     +9.7      0.0       +9.1      0        0         66.2%
+R17   ab55bc5, release, 2.0 closed     sign-off     +13.8     0.0       +9.1      0        0         66.2%
+R17   ab55bc5, release, 2.0 recovered  sign-off     +9.7      0.0       +9.1      0        0         66.2%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -72,7 +74,14 @@ fourth the sign-off of release 1.2 in the release run. R16 measured the
 idle power of the release 1.2 database and has no row. R17's first row is
 the global route estimate of release 2.0 before its repair, its second
 the sign-off of the closed layout (slack, electrical and clocks alone) and
-its third the whole sign-off of the recovered layout in the working copy.
+its third the whole sign-off of the recovered layout in the working copy;
+the last two are the sign-off of both release 2.0 layouts in the release
+run, which also gave the rows of R13 and R15 again with the same figures.
+
+``make test`` from a clean clone of commit acb38a6, run as CI runs it
+(``.ci/run`` with an empty HOME), passed both lanes, the fourteen steps of
+releases 1.0 to 1.2 and the nine of release 2.0, side by side in
+22 min 38 s on 8 threads each.
 
 ``make test`` from a clean clone of commit 95ede4d, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all fourteen steps, with the
