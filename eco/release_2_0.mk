@@ -168,6 +168,13 @@ gated-bench-identity-fault: $(GATED_DESIGN)
 	    || { echo "gated-bench-identity-fault: FAIL, the check failed, but not on $(GATED_BENCH_FAULT_FILE)"; exit 1; }; \
 	echo "gated-bench-identity-fault: the check fails on one byte changed in $(GATED_BENCH_FAULT_FILE), as it must"
 
+# The README's picture of release 2.0, drawn from its closed database as
+# doc/layout.png is for release 1.0
+doc/layout_release_2_0.png: $(GATED_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(GATED_DIR)/final.def IMAGE=$(GATED_DIR)/final.png ROUTED=1 \
+	    RESOLUTION=0.3 $(VIEWER) flow/picture.tcl
+	convert $(GATED_DIR)/final.png -colors 48 $@
+
 # ----------------------------------------------------------------------------
 # Sign-off groups
 # ----------------------------------------------------------------------------
