@@ -28,7 +28,7 @@ include flow/power.mk
 TEST_STEPS := model units xcheck function route flow-check route-check scan-check equivalence early \
               eco-units eco-bench metal-units metal-bench
 GATED_TEST_STEPS := gated-units gated-bench-identity gated-bench-identity-fault gated-function \
-                    gated-route gated-flow-check gated-route-check gated-equivalence gated-early
+                    gated-route gated-flow-check gated-bank-lead gated-route-check gated-equivalence gated-early
 TEST_LOGS := $(BUILD)/test
 
 .PHONY: test-lane

@@ -19,12 +19,14 @@ GATED_RECOVERED_CONFIG := signoff/csi_engine_gated_recovered.toml
 GATED_CONFIGS          := $(GATED_CONFIG) $(GATED_RECOVERED_CONFIG)
 
 GATED_CHECKS := gated-bench-identity gated-bench-identity-fault gated-flow-check gated-route-check \
-                gated-vt-check gated-scan-check gated-equivalence gated-xcheck gated-random-start
+                gated-vt-check gated-scan-check gated-equivalence gated-xcheck gated-random-start \
+                gated-bank-lead
 
 .PHONY: gated-source gated-synth gated-route gated-final gated-recover gated-gds gated-views \
         gated-views-commit gated-flow-check gated-route-check gated-vt-check gated-scan-check \
         gated-equivalence gated-xcheck gated-random-start gated-units gated-bench gated-function \
-        gated-early gated-bench-identity gated-bench-identity-fault
+        gated-early gated-bench-identity gated-bench-identity-fault gated-bank-lead \
+        gated-views-ports
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -100,6 +102,21 @@ gated-flow-check: $(GATED_INPUTS)
 
 gated-route-check: $(GATED_INPUTS)
 	$(GATED_FLOW) route-check
+
+# The lead of each bank against its launching registers (specification,
+# section 8.4) on the hand-off database
+gated-bank-lead: $(GATED_INPUTS)
+	$(GATED_FLOW) recover
+	$(GATED_FLOW) bank-lead bank-lead-fault LEAD_DATABASE=recovered
+
+# The timing models of release 2.0 against sign-off's port timing, after a
+# sign-off run of the recovered configuration (make signoff writes its
+# folder), summarized by group of ports
+GATED_VIEW_SIGNOFF ?= build/signoff/csi_engine_gated_recovered
+
+gated-views-ports: $(GATED_INPUTS)
+	$(GATED_FLOW) views-ports VIEW_SIGNOFF=$(GATED_VIEW_SIGNOFF) VIEW_ARRIVALS=$(GATED_VIEW_SIGNOFF)
+	python3 flow/ports_table.py $(GATED_DIR)/views
 
 gated-vt-check: $(GATED_INPUTS)
 	$(GATED_FLOW) -k vt-check vt-check-recovered

@@ -27,7 +27,7 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $
                   $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
-        route-check vt-check equivalence scan-check cell-origins FORCE
+        route-check vt-check equivalence scan-check cell-origins bank-lead bank-lead-fault FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -262,6 +262,37 @@ flow-check: $(BUILD)/place.odb
 	@DEF=$(BUILD)/place.def $(VIEWER) flow/checks/floorplan_check.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \
 	    status=$$?; grep -E '^(FAIL|chain|utilization|floorplan check)' $(BUILD)/reports/floorplan_check.txt; \
 	    exit $$status
+
+# Clock lead of each bank against the registers that launch its inputs, at
+# SS and FF, one corner a session, on a routed database with its parasitics.
+# bank-lead-fault hangs one bank's gate below the register tree, and the
+# check must fail on it.
+LEAD_DATABASE ?= $(VIEW_SOURCE)
+LEAD_CORNERS  := ss ff
+BANK_COUNT    := 13
+LEAD_REPORTS  := $(BUILD)/reports/bank_lead
+
+bank-lead: $(BUILD)/$(LEAD_DATABASE).odb flow/checks/bank_lead.tcl
+	@mkdir -p $(LEAD_REPORTS) $(BUILD)/logs
+	@status=0; for corner in $(LEAD_CORNERS); do \
+	    report=$(LEAD_REPORTS)/$(LEAD_DATABASE)_$$corner.txt; \
+	    LEAD_DATABASE=$(LEAD_DATABASE) CORNER=$$corner BANK_COUNT=$(BANK_COUNT) \
+	        $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/bank_lead_$$corner.log flow/checks/bank_lead.tcl > /dev/null; \
+	    result=$$?; grep -E '^(FAIL|bank|u_)' $(BUILD)/logs/bank_lead_$$corner.log > $$report; cat $$report; \
+	    grep -q '^bank lead: .* banks lead' $$report || result=1; \
+	    [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
+bank-lead-fault: $(BUILD)/$(LEAD_DATABASE).odb flow/checks/bank_lead.tcl
+	@mkdir -p $(LEAD_REPORTS) $(BUILD)/logs
+	@report=$(LEAD_REPORTS)/$(LEAD_DATABASE)_fault.txt; \
+	LEAD_DATABASE=$(LEAD_DATABASE) CORNER=ss BANK_COUNT=$(BANK_COUNT) FAULT=lag \
+	    $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/bank_lead_fault.log flow/checks/bank_lead.tcl > /dev/null; \
+	result=$$?; grep -E '^(FAIL|fault|bank)' $(BUILD)/logs/bank_lead_fault.log > $$report; cat $$report; \
+	if [ $$result -eq 0 ]; then echo "bank-lead-fault: FAIL, the check passed a bank clocked below the register tree"; exit 1; fi; \
+	grep -q '^FAIL bank lead: .* is clocked .* after' $$report \
+	    || { echo "bank-lead-fault: FAIL, the check failed, but not on the lag"; exit 1; }; \
+	echo "bank-lead-fault: the check fails on a bank gate hung below the register tree, as it must"
 
 # ----------------------------------------------------------------------------
 # Equivalence
