@@ -104,7 +104,7 @@ HANDOFF_NETLIST := SCAN_NETLIST=$(BUILD)/recovered.v EQUIVALENCE_NETLIST=$(BUILD
 # which the views bring. The release 1.1 ECO runs on the recovered
 # database, and its own checks and configuration follow those of 1.0.
 signoff: gds views doc/layout.png eco-gds eco-views doc/eco_spares.png metal-gds metal-views \
-         gated-gds gated-views
+         gated-gds gated-views doc/layout_release_2_0.png
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS) $(GATED_CHECKS) $(POWER_CHECKS); do \
 	    echo "== make $$check"; \

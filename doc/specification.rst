@@ -894,11 +894,12 @@ level down. ``rd_data``, which takes the macro output, hangs below
 below each level to the insertion delay of the register tree, as it does
 for the gated units of release 1.x.
 
-In release 1.x the lead is set against the mean clock arrival of all
-core_clk registers. In release 2.0 it is set and reported for each bank
-against the earliest clock arrival of its own wrapper's request registers,
-because these launch every macro input and now have a clock path of their
-own. The target stays 50 ps at SS. The bank branch and the register tree
+The lead is set once for the bank branch, against the mean clock arrival
+of all core_clk registers, as in release 1.x. In release 2.0 it is also
+reported for each bank against the earliest clock arrival of the registers
+that launch the bank's inputs (the wrapper's request registers), because
+these now have a clock path of their own. A bank that is clocked after any
+of them fails the flow's bank lead check. The target stays 50 ps at SS. The bank branch and the register tree
 share only the clock port, so the 5% derates act on both clock paths in
 full. The hold slack at a macro input at FF is then about 1.05 times the
 lead, less 0.10 times the register insertion delay, plus the flop's
@@ -1102,7 +1103,10 @@ FF, and leakage is then recovered by Vt swaps on the routed database, to at
 most 32% SLVT and at least 35% RVT of the placed standard cells without
 taps, fill or decap, with no negative slack at either corner. The recovery
 runs as far as slack allows, and on the closed layout it reached 9.1% SLVT
-and 68.9% RVT (run record R11).
+and 68.9% RVT (run record R11). Its last step moves to SLVT the cells of any
+path that its own timer reads below zero, because the timing models and
+parasitics that are handed off come from that timer's extraction, while
+sign-off extracts its own (run record R18).
 
 10. Unit interfaces
 ===================

@@ -350,6 +350,67 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 }
 
 # ----------------------------------------------------------------------------
+# Speed-up
+# ----------------------------------------------------------------------------
+
+# Sign-off can pass a path that this session reads below zero, because it
+# extracts its own parasitics, while the timing models and parasitics that
+# are handed off come from this session's extraction. The candidates on such
+# a path move to SLVT, and each move is taken back if a hold path through the
+# cell or its drivers ends under the hold guard and lower than before.
+proc speed_paths {} {
+    set moved {}
+    foreach scene $::setup_scenes {
+        foreach path_end [find_timing_paths -scenes $scene -path_delay max -group_path_count 200 \
+                              -endpoint_path_count 1 -slack_max -0.001] {
+            foreach point [get_property $path_end points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$cell eq "" || ![dict exists $::candidates [get_name $cell]]} {
+                    continue
+                }
+                set name [get_name $cell]
+                lassign [dict get $::candidates $name] - - base flavour
+                if {$flavour ne "SL" && [swappable ${base}SL] && ![dict exists $moved $name]} {
+                    dict set moved $name [list $flavour [lindex [cell_slacks $cell] 1] \
+                                              [lindex [driver_slacks $cell] 1]]
+                }
+            }
+        }
+    }
+    dict for {name entry} $moved {
+        swap_to $name SL
+    }
+    set kept 0
+    dict for {name entry} $moved {
+        lassign $entry old hold_before driver_hold_before
+        set cell [lindex [dict get $::candidates $name] 0]
+        set hold [lindex [cell_slacks $cell] 1]
+        set driver_hold [lindex [driver_slacks $cell] 1]
+        if {$hold < min($::hold_guard, $hold_before - 0.01)
+            || $driver_hold < min($::hold_guard, $driver_hold_before - 0.01)} {
+            swap_to $name $old
+        } else {
+            incr kept
+        }
+    }
+    return $kept
+}
+
+for {set pass 1} {$pass <= 5} {incr pass} {
+    set worst [tcl::mathfunc::min {*}[lmap scene $setup_scenes { worst_slack -max -scene $scene }]]
+    if {$worst >= 0} {
+        break
+    }
+    set kept [speed_paths]
+    note [format "speed-up %d: %4d cells to SLVT, setup %7.2f ps, hold %7.2f ps" $pass $kept \
+              [tcl::mathfunc::min {*}[lmap scene $setup_scenes { worst_slack -max -scene $scene }]] \
+              [tcl::mathfunc::min {*}[lmap scene $hold_scenes { worst_slack -min -scene $scene }]]]
+    if {!$kept} {
+        break
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Final check
 # ----------------------------------------------------------------------------
 
@@ -370,8 +431,14 @@ dict for {scene slacks} $after {
         incr failed
     }
 }
+foreach scene $setup_scenes {
+    if {[lindex [dict get $after $scene] 0] < 0} {
+        note "FAIL $scene setup below zero after the speed-up"
+        incr failed
+    }
+}
 if {$failed} {
-    error "recover: $failed scenes worse than before"
+    error "recover: $failed scenes worse than before or below zero"
 }
 
 set swaps [open $build/reports/recover_swaps.tsv w]
