@@ -51,10 +51,10 @@ csi_engine_gated_recovered,die_area_um2,40339.4
 csi_engine_gated_recovered,die_aspect,2
 csi_engine_gated_recovered,excepted_endpoints,16
 csi_engine_gated_recovered,exceptions,9
-csi_engine_gated_recovered,hold_slack_ns,0.009063
+csi_engine_gated_recovered,hold_slack_ns,0.008877
 csi_engine_gated_recovered,max_delays_ns,2.0345
 csi_engine_gated_recovered,period_ns,0.678168
-csi_engine_gated_recovered,power_mw,86.5417
+csi_engine_gated_recovered,power_mw,86.5442
 csi_engine_gated_recovered,setup_slack_ns,0.009739
 csi_engine_gated_recovered,synth_cells,74709
 csi_engine_gated_recovered,timed_endpoints,62093
