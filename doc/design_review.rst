@@ -282,8 +282,8 @@ findings and what was done about each are given in the following table.
 No.  Failing case                                 Severity Fix or answer                                Covered by
 ==== ============================================ ======== ============================================ ========================================
 Q1   The hold budget at the bank inputs left out  medium   section 8.4 gives the budget with the        hold check of the sign-off of release
-     the 5% derates on the two clock paths,                derates (a lead of 24 to 29 ps at FF is      2.0
-     which share only the port: a 13 ps lead at            needed, about what 50 ps at SS gives); hold
+     the 5% derates on the two clock paths,                derates (a lead of 24 to 29 ps at FF is      2.0; the lead of each bank at SS and
+     which share only the port: a 13 ps lead at            needed, about what 50 ps at SS gives); hold  FF by ``make gated-bank-lead`` (R18)
      FF does not hold                                      repair at FF closes a bank input that misses
 Q2   Enables wider than the load conditions give  medium   answered by measurement: the mutants check   mutants check of csi_engine_gated on
      mutants that no port shows, and a held-open           of the release 2.0 RTL passed; section 8.3   the release 2.0 RTL; survivor 13 listed

@@ -24,9 +24,10 @@ The hand-off of release 2.0 is a new layout of the function of release
 1.2 with the free-running units clock-gated, laid out from its own
 synthesis by the flow of release 1.0 on the same outline, pins, macro
 placement and power grid, and then recovered for leakage. Section 11
-gives what release 2.0 changes, from the run record "R17: release 2.0,
-clock gating from synthesis to sign-off". Releases 1.0 to 1.2 stay
-buildable from the same checkout.
+gives what release 2.0 changes, from the run records "R17: release 2.0,
+clock gating from synthesis to sign-off" and "R18: release 2.0, hand-off
+timing and the second release run". Releases 1.0 to 1.2 stay buildable
+from the same checkout.
 
 The hand-off of release 1.2 is the release 1.1 database with 22 of its
 spare cells wired in on M2 to M7 for NEXT_SEQ and VERSION 0x03. No cell is
@@ -776,8 +777,14 @@ specification, section 9, every gate is off, and only the free-running
 flops, the clock trees above the gates and the gates' clock pins toggle.
 
 The tree builder places each gate with its registers and builds a tree
-below it. The banks keep the early clock of release 1.x, about 53 ps ahead
-of the mean register.
+below it. The banks keep the early clock of release 1.x, 48.6 to 57.8 ps
+ahead of the mean register at SS. ``make gated-bank-lead`` sets each
+bank's clock beside the registers that launch its inputs, which now sit
+below a request gate. At SS each bank leads the earliest of them by 41.5
+(``u_cov[0]``) to 64.3 ps (``u_cov[7]``), and at FF by 28.1 to 36.3 ps
+(run record R18, section 2). A chip that moves the block's clock port
+against the banks must keep these leads, because the banks' input hold
+rests on them.
 
 11.3 Timing views
 -----------------
@@ -812,13 +819,72 @@ registers now sit below a gate, and the clock tree paths grow by 24 to
 A chip that timed release 1.2 against its models must time release 2.0
 again with its own.
 
+The SS model gives core_clk a minimum period of 678.165 ps, 0.003 ps under
+the period, and axi_clk one of 684.6 ps. Both come from the layout tool's
+timing of the block with the parasitics that are handed off, which reads
+the lane adders up to 24 ps slower than sign-off does (run record R18,
+section 1). The leakage recovery moves to SLVT the cells of any path that
+this timing reads below zero, so the models and the handed-off parasitics
+time clean at the period, but with no margin beyond it. Sign-off's own
+worst setup slack is +9.7 ps.
+
+``make gated-views-ports`` times each model in a wrapper under the moved
+port budgets, as section 8.2 does for release 1.0, and sets it beside the
+database under the same budgets and beside sign-off's timing of the same
+ports, from the output folder of the recovered configuration in the
+release run (R18). The worst slack of each group of ports at the binding
+corner is given in the following table, with the spread of the model's
+slack less sign-off's and less the database's over the ports that both
+list. ``flow/ports_table.py`` writes it from the comparison files.
+
+===================== ======== ========= ========= ========== ================== ==================
+Ports                 Check    Listed    Model     Sign-off   Model - sign-off   Model - database
+===================== ======== ========= ========= ========== ================== ==================
+``est_data``          setup SS 128       109.4 ps  92.2 ps    +15.2 to +20.0 ps  +0.0 to +0.9 ps
+``est_*`` control in  setup SS 6         36.6 ps   21.6 ps    -76.4 to +15.0 ps  +0.7 to +0.9 ps
+``s_axi_*`` in        setup SS 5 of 65   27.3 ps   28.6 ps    -145.4 to +12.5 ps +0.0 to +0.1 ps
+``scan_in``           setup SS 8         100.6 ps  79.6 ps    +14.5 to +25.7 ps  -6.1 to +0.8 ps
+``est_ready``         setup SS 1         115.7 ps  117.5 ps   -1.8 ps            +25.0 ps
+``rpt_*``             setup SS 66        117.5 ps  116.1 ps   -3.9 to +3.1 ps    +17.4 to +23.1 ps
+``s_axi_*`` out, irq  setup SS 40 of 42  359.4 ps  355.8 ps   +0.3 to +3.6 ps    +19.8 to +22.6 ps
+``scan_out``          setup SS 8         68.7 ps   64.5 ps    -1.0 to +6.6 ps    +21.0 to +27.1 ps
+``est_data``          hold FF  128       51.1 ps   36.2 ps    +13.5 to +15.7 ps  +0.3 to +1.4 ps
+``est_*`` control in  hold FF  6         46.5 ps   30.2 ps    +10.8 to +16.3 ps  +0.6 to +0.9 ps
+``s_axi_*`` in        hold FF  34 of 65  20.8 ps   11.2 ps    -5.8 to +10.1 ps   +0.0 to +0.2 ps
+``scan_in``           hold FF  8         38.7 ps   23.9 ps    +9.4 to +16.3 ps   +0.4 to +4.3 ps
+``est_ready``         hold FF  1         104.1 ps  101.4 ps   +2.7 ps            +12.9 ps
+``rpt_*``             hold FF  66        43.9 ps   45.9 ps    -2.5 to +0.7 ps    +10.0 to +11.8 ps
+``s_axi_*`` out, irq  hold FF  40 of 42  55.8 ps   52.8 ps    +2.1 to +3.3 ps    +11.1 to +11.9 ps
+``scan_out``          hold FF  8         71.6 ps   72.6 ps    -1.0 to +4.6 ps    +11.3 to +14.4 ps
+===================== ======== ========= ========= ========== ================== ==================
+
+At the outputs the models agree with sign-off within 6.6 ps at the
+binding corners. At the inputs they give up to 20 ps more setup slack at
+SS (25.7 ps on ``scan_in``) and up to 16.3 ps more hold slack at FF than
+sign-off, while the database under the moved budgets agrees with them
+within 6.1 ps. The cause is that of section 8.2: sign-off counts an input
+budget from a register's clock arrival with its derates, and the model
+from the clock pin. The negative spreads are inputs whose worst sign-off
+path is not the one that the model times (at SS setup ``est_kind``,
+``est_carrier[1:0]``, ``s_axi_wvalid``, ``s_axi_awvalid``,
+``s_axi_arvalid`` and ``s_axi_araddr[11]``, and at FF hold
+``s_axi_arvalid``), where the model is the more pessimistic. The reset pins read 210 ps (core_rst_n) and
+231 ps (axi_rst_n) more slack in the SS model than in sign-off, for the
+reason given in section 8.2. Ports with no path (the unused write data
+bits, ``scan_en``, ``test_mode`` and the two constant response bits) are
+counted in the groups and have no figure.
+
+The chip must keep 20 ps of setup margin at SS and 16 ps of hold margin at
+FF at the inputs beyond what the models show (26 ps for ``scan_in`` at SS),
+or time the block flat with its netlist and sign-off's parasitics.
+
 11.4 Power
 ----------
 
 The power of release 2.0 at TT in the conditions of the specification,
 section 9, is given in the following table beside that of release 1.2,
 from ``make idle-power`` on each hand-off database (run records R16 and
-R17). The banks are counted by their own typical Liberty models, so their
+R18). The banks are counted by their own typical Liberty models, so their
 share is an estimate.
 
 ========================= ============ ============
@@ -828,7 +894,7 @@ idle power                16.72 mW     3.21 mW
 of which leakage          1.86 mW      1.87 mW
 leakage share in idle     11.1%        58.3%
 ingest power              22.07 mW     10.45 mW
-energy of one report      95.64 nJ     77.00 nJ
+energy of one report      95.64 nJ     77.01 nJ
 workload power, sign-off  95.86 mW     86.54 mW
 ========================= ============ ============
 
@@ -866,8 +932,9 @@ The following items were not checked, or rest on estimates:
 * The trial of release 1.2 judges registers within six gates of a net
   that the change touches, with placement estimates; paths further away
   were judged only by the metal stage's timing and by sign-off.
-* The timing models of release 2.0 were compared with those of release
-  1.2 (section 11.3) and not set beside sign-off's port timing.
-* The lead of each bank's clock over its own wrapper's request registers,
-  which the specification's section 8.4 names, is not reported by the
-  flow; bank input hold is judged by sign-off alone.
+* The SS model of release 2.0 meets core_clk's period with 0.003 ps to
+  spare, and the parasitics that ``make gated-views`` writes come from the
+  layout tool's extraction, which reads lane paths up to 24 ps slower than
+  sign-off (section 11.3). Neither was timed by a chip-level flow.
+* The bank lead of release 2.0 is set once against the mean register and
+  only reported per bank (section 11.2); no bank's lead was set on its own.

@@ -14,7 +14,11 @@ release 1.2 sources, and it is laid out from its own synthesis by the flow
 of release 1.0 in ``build/flow/gated``. The figures below come from the
 working copy at commit acb38a6 (8 threads for the layout, 4 for the
 recovery), unless another run is named. Section 9 gives the release run,
-which rebuilt the same layouts.
+which rebuilt the same layouts. That run did not become the release: the
+recovery then gained a speed-up step, which moved 17 cells of the
+recovered database, and release 2.0 was run again (R18). The closed
+layout is the same in both runs; where the figures of the recovered
+database differ, R18's stand.
 
 1. RTL and bench
 ================
@@ -112,10 +116,12 @@ recovered (hand-off)      +9.7 ps     +9.1 ps
 ========================= =========== ===========
 
 The recovery's own timer read -3.65 ps of setup at SS on four endpoints of
-``u_lane[9]`` before and after its swaps, where sign-off reads +13.8 ps on
-the same database. The recovery keeps its 10 ps guard against sign-off
-(R11) and made 21,171 swaps, from 22.0% SLVT and 51.6% RVT of 84,661
-cells to 9.9% SLVT and 66.9% RVT.
+``u_lane[9]``, ``u_lane[4]`` and ``u_lane[12]`` before its swaps and
+-3.64 ps after them, where sign-off reads +13.8 ps on the same database
+(an earlier version of this record placed all four in ``u_lane[9]``; see
+R18). The recovery keeps its 10 ps guard against sign-off (R11) and made
+21,171 swaps, from 22.0% SLVT and 51.6% RVT of 84,661 cells to 9.9% SLVT
+and 66.9% RVT.
 
 6. Sign-off of the recovered database
 =====================================

@@ -53,6 +53,9 @@ R17   acb38a6, gated, closed           sign-off     +13.8     0.0       +9.1    
 R17   acb38a6, gated, recovered        sign-off     +9.7      0.0       +9.1      0        0         66.2%
 R17   ab55bc5, release, 2.0 closed     sign-off     +13.8     0.0       +9.1      0        0         66.2%
 R17   ab55bc5, release, 2.0 recovered  sign-off     +9.7      0.0       +9.1      0        0         66.2%
+R18   a6a873a, recovery with speed-up  sign-off     +9.7      0.0       +8.9      0        0         66.2%
+R18   3fd6eea, release, 2.0 closed     sign-off     +13.8     0.0       +9.1      0        0         66.2%
+R18   3fd6eea, release, 2.0 recovered  sign-off     +9.7      0.0       +8.9      0        0         66.2%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -77,6 +80,9 @@ the sign-off of the closed layout (slack, electrical and clocks alone) and
 its third the whole sign-off of the recovered layout in the working copy;
 the last two are the sign-off of both release 2.0 layouts in the release
 run, which also gave the rows of R13 and R15 again with the same figures.
+R18's first row is the whole sign-off of the recovered layout with the
+recovery's speed-up step in the working copy, and the other two the
+sign-off of both release 2.0 layouts in the second release run.
 
 ``make test`` from a clean clone of commit acb38a6, run as CI runs it
 (``.ci/run`` with an empty HOME), passed both lanes, the fourteen steps of
