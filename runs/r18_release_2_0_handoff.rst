@@ -164,6 +164,11 @@ idle-target``). One report takes 77.007 nJ and the ingest condition
 gave the table of the integration notes, section 11.3, unchanged from the
 working copy.
 
+``make test`` from a clean clone of commit 22a333d, run as CI runs it
+(``.ci/run`` with an empty HOME), passed the fourteen steps of releases
+1.0 to 1.2 and the ten of release 2.0, the bank lead check among them, in
+15 min 26 s.
+
 5. What failed or went unchecked
 ================================
 

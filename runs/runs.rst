@@ -84,6 +84,12 @@ R18's first row is the whole sign-off of the recovered layout with the
 recovery's speed-up step in the working copy, and the other two the
 sign-off of both release 2.0 layouts in the second release run.
 
+``make test`` from a clean clone of commit 22a333d, run as CI runs it
+(``.ci/run`` with an empty HOME), passed both lanes, the fourteen steps of
+releases 1.0 to 1.2 and the ten of release 2.0 (the bank lead check
+added), side by side in 15 min 26 s on 8 threads each, after the release
+run of R18.
+
 ``make test`` from a clean clone of commit acb38a6, run as CI runs it
 (``.ci/run`` with an empty HOME), passed both lanes, the fourteen steps of
 releases 1.0 to 1.2 and the nine of release 2.0, side by side in
