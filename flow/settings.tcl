@@ -151,3 +151,13 @@ set netlist_skip_cells  [concat $fill_cells TAPCELL_ASAP7_75t_R]
 # Shares of the placed standard cells without taps, fill or decap
 set vt_slvt_max         0.32
 set vt_rvt_min          0.35
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The 1.59744 GHz grade's build names its own settings file, which replaces
+# the values above that the faster clock changes.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -1,22 +1,10 @@
 # ----------------------------------------------------------------------------
 # csi_engine.setup.toml
-# Modes, macros and exceptions of every csi_engine run
+# Macros, exceptions and power of every csi_engine run
 # ----------------------------------------------------------------------------
 
 # The clocks share one source with rising edges aligned.
 related_clocks = [["core_clk", "axi_clk"]]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -141,7 +129,6 @@ reason    = "synthesis rebuilt the next-state logic of these slot flags, which t
 # Feed points of the modelled bump pads on the M9 straps, as the power grid
 # stage writes them to build/flow/reports/power_sources.toml.
 [power]
-macro_mw.fakeram7_64x256 = 5.0
 sources.VDD = [
     ["M9", 14.880, 14.000],
     ["M9", 14.880, 18.000],

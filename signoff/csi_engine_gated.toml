@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+           "signoff/csi_engine.grade.toml",
            "signoff/csi_engine_gated.faults.toml"]
 
 # 'make gated-source' writes the design file of the release 2.0 sources,

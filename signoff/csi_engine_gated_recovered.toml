@@ -3,7 +3,8 @@
 # Sign-off of the leakage-recovered release 2.0 database
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml"]
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+           "signoff/csi_engine.grade.toml"]
 
 # 'make gated-source' writes the design file of the release 2.0 sources.
 design = "$build/gated/design.json"

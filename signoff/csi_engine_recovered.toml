@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+           "signoff/csi_engine.grade.toml",
            "signoff/csi_engine.views.toml"]
 design = "design.json"
 
