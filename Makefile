@@ -13,6 +13,7 @@ include eco/release.mk
 include eco/release_1_2_checks.mk
 include eco/release_1_2.mk
 include eco/release_2_0.mk
+include eco/release_3_0.mk
 include flow/power.mk
 
 .PHONY: test model units xcheck random_start bench function early signoff-early clean-signoff signoff

@@ -7,7 +7,7 @@
 TT_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),TT))
 
 ECO_SCRIPTS := eco/recover.tcl eco/session.tcl eco/liberty.tcl flow/settings.tcl \
-               flow/kit.mk tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC)
+               flow/kit.mk tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SETTINGS)
 
 export TT_LIB_FILES
 

@@ -27,7 +27,8 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $
                   $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
-        route-check vt-check equivalence scan-check cell-origins bank-lead bank-lead-fault FORCE
+        route-check vt-check equivalence scan-check cell-origins bank-lead bank-lead-fault \
+        timing-classes FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -293,6 +294,17 @@ bank-lead-fault: $(BUILD)/$(LEAD_DATABASE).odb flow/checks/bank_lead.tcl
 	grep -q '^FAIL bank lead: .* is clocked .* after' $$report \
 	    || { echo "bank-lead-fault: FAIL, the check failed, but not on the lag"; exit 1; }; \
 	echo "bank-lead-fault: the check fails on a bank gate hung below the register tree, as it must"
+
+# Worst paths by class and the clock arrivals of one database, for the run
+# records. A database without a SPEF is routed globally first.
+CLASS_DATABASE ?= route
+
+timing-classes: $(BUILD)/$(CLASS_DATABASE).odb flow/checks/timing_classes.tcl flow/checks/timing_classes.py
+	@mkdir -p $(BUILD)/logs
+	CLASS_DATABASE=$(CLASS_DATABASE) $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/classes_$(CLASS_DATABASE).log \
+	    flow/checks/timing_classes.tcl > /dev/null || (tail -20 $(BUILD)/logs/classes_$(CLASS_DATABASE).log; exit 1)
+	python3 flow/checks/timing_classes.py $(BUILD)/reports/classes_$(CLASS_DATABASE) \
+	    | tee $(BUILD)/reports/classes_$(CLASS_DATABASE).txt; exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------
 # Equivalence

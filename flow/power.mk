@@ -16,10 +16,11 @@ POWER_CASE        ?= random_l4_r2_8psk
 POWER_IDLE_CYCLES ?= 2000
 POWER_WINDOWS     ?= ingest report idle
 POWER_TIME_LIMIT  ?= 900
+POWER_PERIOD_FS   ?=
 
 POWER_SIM      := $(POWER_OUT)/sim
 POWER_SCOPE    := power_tb/dut
-POWER_PLUSARGS := +case=$(POWER_CASE) +idle_cycles=$(POWER_IDLE_CYCLES)
+POWER_PLUSARGS := +case=$(POWER_CASE) +idle_cycles=$(POWER_IDLE_CYCLES) $(if $(POWER_PERIOD_FS),+period_fs=$(POWER_PERIOD_FS))
 TT_LIB_FILES   := $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),TT))
 
 # The kit's clock gates have no Liberty function, so every ICG master runs
@@ -29,7 +30,7 @@ POWER_MODELS      := flow/checks/clock_gate_cell.sv $(foreach macro,$(MACROS),tb
 
 # Fixed bank figures that sign-off's workload power adds (specification,
 # section 9), reported apart from the measured power
-POWER_BANK_BUDGET := fakeram_256x64=3.0 fakeram_256x128=5.0 fakeram7_64x256=5.0
+POWER_BANK_BUDGET ?= fakeram_256x64=3.0 fakeram_256x128=5.0 fakeram7_64x256=5.0
 
 export TT_LIB_FILES
 

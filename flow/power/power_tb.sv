@@ -26,11 +26,6 @@ module power_tb;
     localparam logic [31:0] DONE        = 32'h0000_0100;
     localparam logic [31:0] EVENT_FLAGS = 32'h0000_3F00;
 
-    // Edges are 678.168 ps apart, and window bounds fall a quarter period
-    // after a rising edge, where no net of the zero-delay netlist switches.
-    localparam longint PERIOD_FS         = 678168;
-    localparam longint HALF_PERIOD_FS    = 339084;
-    localparam longint QUARTER_PERIOD_FS = 169542;
 
     localparam int RESET_CYCLES   = 8;
     localparam int IDLE_DELAY     = 100;
@@ -130,14 +125,26 @@ module power_tb;
     // Clocks
     // ========================================================================
 
+    // Edges are 678.168 ps apart unless +period_fs gives a grade's period,
+    // and window bounds fall a quarter period after a rising edge, where no
+    // net of the zero-delay netlist switches. An odd period gives the high
+    // phase the extra femtosecond.
+    longint period_fs = 678168;
+    longint low_fs;
+    longint quarter_fs;
+
     // axi_clk toggles in the same step as every core_clk rising edge, so its
     // rising edges fall on every second one.
     initial begin
+        void'($value$plusargs("period_fs=%d", period_fs));
+        low_fs = period_fs / 2;
+        quarter_fs = period_fs / 4;
+        $display("power: core_clk period %0d fs, axi_clk period %0d fs", period_fs, 2 * period_fs);
         forever begin
-            #(HALF_PERIOD_FS * 1fs);
+            #(low_fs * 1fs);
             core_clk = 1'b1;
             axi_clk = !axi_clk;
-            #(HALF_PERIOD_FS * 1fs);
+            #((period_fs - low_fs) * 1fs);
             core_clk = 1'b0;
         end
     end
@@ -148,7 +155,7 @@ module power_tb;
     always @(posedge core_clk) core_edge <= core_edge + 1;
 
     function automatic longint bound_fs(input longint edge_index);
-        return HALF_PERIOD_FS + PERIOD_FS * edge_index + QUARTER_PERIOD_FS;
+        return low_fs + period_fs * edge_index + quarter_fs;
     endfunction
 
     task automatic wait_edges(input int count);
@@ -347,7 +354,7 @@ module power_tb;
             fork
                 begin
                     do @(posedge core_clk); while (core_edge != after - 1);
-                    #(QUARTER_PERIOD_FS * 1fs);
+                    #(quarter_fs * 1fs);
                     finish_run();
                 end
             join_none
