@@ -6,7 +6,7 @@
 # Typical cell views, for leakage at the corner at which the block idles
 TT_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),TT))
 
-ECO_SCRIPTS := eco/recover.tcl eco/session.tcl eco/liberty.tcl flow/settings.tcl \
+ECO_SCRIPTS := eco/recover.tcl eco/session.tcl eco/liberty.tcl flow/settings.tcl flow/extraction.tcl \
                flow/kit.mk tools/tools.mk $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_SETTINGS)
 
 export TT_LIB_FILES

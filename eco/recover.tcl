@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] liberty.tcl]
+source [file join [file dirname [info script]] .. flow extraction.tcl]
 
 set log [open $build/reports/recover_log.txt w]
 
@@ -460,6 +461,5 @@ write_db $build/recovered.odb
 write_def $build/recovered.def
 write_verilog -remove_cells $netlist_skip_cells $build/recovered.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/recovered.spef
+extract_routed $build/recovered.def $build/recovered.spef
 close $log

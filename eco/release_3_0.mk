@@ -133,7 +133,7 @@ FAST_CHECKS := fast-bench-identity fast-flow-check fast-route-check fast-vt-chec
 
 .PHONY: fast-bench-identity fast-flow-check fast-route-check fast-vt-check fast-scan-check \
         fast-equivalence fast-xcheck fast-random-start fast-bank-lead fast-units fast-bench \
-        fast-function fast-early fast-views-ports
+        fast-function fast-early fast-views-ports fast-timer-correlation
 
 fast-flow-check: $(FAST_INPUTS)
 	$(FAST_FLOW) place recover
@@ -164,6 +164,11 @@ FAST_VIEW_SIGNOFF ?= build/signoff/csi_engine_fast_recovered
 fast-views-ports: $(FAST_INPUTS)
 	$(FAST_FLOW) views-ports VIEW_SIGNOFF=$(FAST_VIEW_SIGNOFF) VIEW_ARRIVALS=$(FAST_VIEW_SIGNOFF)
 	python3 flow/ports_table.py $(FAST_DIR)/views
+
+# The flow's timing of the hand-off against sign-off's, after a sign-off run
+# of the recovered configuration
+fast-timer-correlation: $(FAST_INPUTS)
+	$(FAST_FLOW) timer-correlation CORRELATION_DATABASE=recovered CORRELATION_SIGNOFF=$(FAST_VIEW_SIGNOFF)
 
 # ----------------------------------------------------------------------------
 # Benches of the patched sources
@@ -202,3 +207,39 @@ fast-function: $(FAST_DESIGN)
 fast-early: $(FAST_INPUTS)
 	$(FAST_FLOW) place
 	signoff run $(FAST_CONFIG) -D build=$(BUILD) --early $(FAST_DIR)/place.def --out $(SO_OUT)/fast-early
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# The hand-off database at the grade's period, with the bank figures that
+# sign-off's workload power adds scaled by 13/12
+POWER_RELEASE_3_0 := $(BUILD)/power/release_3_0
+FAST_POWER_ARGS   := POWER_PERIOD_FS=626001 \
+                     POWER_BANK_BUDGET="fakeram_256x64=3.25 fakeram_256x128=5.417 fakeram7_64x256=5.417"
+FAST_POWER_CHECKS := idle-power-release-3-0 idle-power-fast-fault idle-target-fast
+
+.PHONY: idle-power-release-3-0 idle-power-fast-fault idle-target-fast
+
+idle-power-release-3-0:
+	@$(MAKE) --no-print-directory idle-power POWER_DATABASE=$(FAST_DIR)/recovered POWER_OUT=$(POWER_RELEASE_3_0) \
+	    $(FAST_POWER_ARGS)
+
+# A gate of release 3.0 held open must show in its unit's idle power.
+idle-power-fast-fault:
+	@$(MAKE) --no-print-directory idle-power-fault-gate POWER_DATABASE=$(FAST_DIR)/recovered \
+	    POWER_OUT=$(POWER_RELEASE_3_0) POWER_FAULT_GATE='u_bcast\.u_gate\..*' POWER_FAULT_UNIT=u_bcast \
+	    $(FAST_POWER_ARGS)
+
+idle-target-fast:
+	@$(call idle_share,$(POWER_RELEASE_3_0)/power.tsv,release-3.0,$(POWER_LEAKAGE_SHARE))
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The README's picture of release 3.0, from its closed database
+doc/layout_release_3_0.png: $(FAST_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FAST_DIR)/final.def IMAGE=$(FAST_DIR)/final.png ROUTED=1 \
+	    RESOLUTION=0.3 $(VIEWER) flow/picture.tcl
+	convert $(FAST_DIR)/final.png -colors 48 $@

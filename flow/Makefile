@@ -23,12 +23,12 @@ HOOKS         := $(LAYOUT_HOOKS)
 
 export BUILD VIEWS DESIGN_TOP FUNC_SDC SHIFT_SDC RTL_FILES SYNTH_DIR SYNTH_NETLIST HOOKS THREADS
 
-LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $(FUNC_SDC) \
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/extraction.tcl flow/kit.mk tools/tools.mk $(FUNC_SDC) \
                   $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
         route-check vt-check equivalence scan-check cell-origins bank-lead bank-lead-fault \
-        timing-classes FORCE
+        timing-classes timer-correlation FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -305,6 +305,23 @@ timing-classes: $(BUILD)/$(CLASS_DATABASE).odb flow/checks/timing_classes.tcl fl
 	    flow/checks/timing_classes.tcl > /dev/null || (tail -20 $(BUILD)/logs/classes_$(CLASS_DATABASE).log; exit 1)
 	python3 flow/checks/timing_classes.py $(BUILD)/reports/classes_$(CLASS_DATABASE) \
 	    | tee $(BUILD)/reports/classes_$(CLASS_DATABASE).txt; exit $${PIPESTATUS[0]}
+
+# The layout session's endpoint slacks against those of a sign-off run of
+# the same database, setup at SS and hold at FF, one corner a session
+CORRELATION_DATABASE ?= $(VIEW_SOURCE)
+CORRELATION_SIGNOFF  ?= build/signoff/full
+CORRELATION_OUT      := $(BUILD)/reports/correlation_$(CORRELATION_DATABASE)
+
+timer-correlation: $(BUILD)/$(CORRELATION_DATABASE).odb flow/checks/timer_correlation.tcl flow/checks/timer_correlation.py
+	@mkdir -p $(BUILD)/logs
+	@for corner in ss ff; do \
+	    CORRELATION_CORNER=$$corner CORRELATION_DATABASE=$(BUILD)/$(CORRELATION_DATABASE).odb \
+	    CORRELATION_SPEF=$(BUILD)/$(CORRELATION_DATABASE).spef CORRELATION_OUTPUT=$(CORRELATION_OUT) \
+	        $(LAYOUT) $(LAYOUT_LOG) $(BUILD)/logs/correlation_$$corner.log flow/checks/timer_correlation.tcl \
+	        > /dev/null || { tail -20 $(BUILD)/logs/correlation_$$corner.log; exit 1; }; \
+	done
+	python3 flow/checks/timer_correlation.py $(CORRELATION_OUT) $(CORRELATION_SIGNOFF) \
+	    | tee $(CORRELATION_OUT).txt; exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set clock_tree_built 1
 load_stage route $corners
@@ -44,8 +45,7 @@ write_verilog -remove_cells $netlist_skip_cells $build/final.v
 # Extraction
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final.spef
+extract_routed $build/final.def $build/final.spef
 read_spef $build/final.spef
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set clock_tree_built 1
 load_stage cts $corners
@@ -65,8 +66,7 @@ write_verilog -remove_cells $netlist_skip_cells $build/route.v
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/route.spef
+extract_routed $build/route.def $build/route.spef
 read_spef $build/route.spef
 report_stage_timing route_timing
 

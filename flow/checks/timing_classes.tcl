@@ -51,7 +51,7 @@ foreach {check side corner} {setup max ss hold min ff} {
 
         # A register's launch is its clock pin's arrival, not its output's
         set launch_clock $launch
-        if {![get_property $start_pin is_top_level_port]} {
+        if {![get_property $start_pin is_port]} {
             set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $start_pin] -filter "is_clock == 1"]
             if {[llength $clock_pins]} {
                 set launch_clock [get_property [lindex $clock_pins 0] arrival_${side}_rise]
