@@ -125,6 +125,24 @@ def main():
             print("(no endpoint within the bound)")
         print()
 
+    # Port groups, whatever their slack
+    ports_path = folder / "ports.tsv"
+    ports = read_table(ports_path, ["group", "check", "slack", "start", "end"])
+    if not ports:
+        fail(f"{ports_path} lists no port group")
+    print("port groups: worst setup at SS and hold at FF (ps)")
+    print(f"{'group':20} {'setup':>7} {'hold':>7}  worst setup path")
+    groups = {}
+    for row in ports:
+        groups.setdefault(row["group"], {})[row["check"]] = row
+    for name, checks in groups.items():
+        if set(checks) != {"setup", "hold"}:
+            fail(f"{ports_path}: {name} lacks a setup or a hold row")
+        setup, hold = checks["setup"], checks["hold"]
+        print(f"{name:20} {number(setup, 'slack', ports_path):7.1f} {number(hold, 'slack', ports_path):7.1f}  "
+              f"{setup['start']} -> {setup['end']}")
+    print()
+
     # Clock arrivals: registers and banks apart
     arrivals_path = folder / "clock_arrivals.tsv"
     arrivals = read_table(arrivals_path, ["clock", "pin", "late", "early"])

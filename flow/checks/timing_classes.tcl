@@ -90,6 +90,41 @@ foreach {check side corner} {setup max ss hold min ff} {
 close $paths
 
 # ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+# Worst setup at SS and hold at FF of each port group, whatever its slack
+set port_groups {
+    west_stream_control {from {est_valid est_kind est_last}}
+    west_stream_data    {from {est_data* est_carrier*}}
+    est_ready           {to   {est_ready}}
+    report_stream       {to   {rpt_*}}
+    axi_inputs          {from {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
+                               s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}}
+    axi_outputs         {to   {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready
+                               s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}}
+    scan_in             {from {scan_in*}}
+    scan_out            {to   {scan_out*}}
+}
+set ports [open $out/ports.tsv w]
+puts $ports [join {group check slack start end} \t]
+dict for {group selection} $port_groups {
+    lassign $selection direction names
+    foreach {check side corner} {setup max ss hold min ff} {
+        set path_end [lindex [find_timing_paths -scenes $corner -path_delay $side -$direction [get_ports $names] \
+                                  -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path_end eq ""} {
+            error "timing_classes: no $check path $direction $group"
+        }
+        set points [get_property $path_end points]
+        puts $ports [join [list $group $check [format %.1f [get_property $path_end slack]] \
+                               [get_full_name [get_property [lindex $points 0] pin]] \
+                               [get_full_name [get_property [lindex $points end] pin]]] \t]
+    }
+}
+close $ports
+
+# ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
 
