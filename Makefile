@@ -23,24 +23,32 @@ include flow/power.mk
 # ----------------------------------------------------------------------------
 
 # The flow runs at full size through detailed routing, and its routed
-# netlist is proved against the RTL. Release 2.0, a layout of its own, runs
-# its steps in a second lane beside those of releases 1.0 to 1.2, each lane
-# on the thread count of the release run, and each lane keeps its log.
+# netlist is proved against the RTL. Releases 2.0 and 3.0, layouts of their
+# own, run their steps in lanes beside those of releases 1.0 to 1.2, each
+# lane on the thread count of the release run, and each lane keeps its log.
 TEST_STEPS := model units xcheck function route flow-check route-check scan-check equivalence early \
               eco-units eco-bench metal-units metal-bench
 GATED_TEST_STEPS := gated-units gated-bench-identity gated-bench-identity-fault gated-function \
                     gated-route gated-flow-check gated-bank-lead gated-route-check gated-equivalence gated-early
+FAST_TEST_STEPS := fast-bench-identity fast-bench fast-route fast-route-check fast-equivalence fast-early
 TEST_LOGS := $(BUILD)/test
 
-.PHONY: test-lane
+.PHONY: test-lane shared-inputs signoff-builds check-list
 
-test:
+test: shared-inputs
 	@mkdir -p $(TEST_LOGS)
 	@$(MAKE) --no-print-directory test-lane STEPS="$(TEST_STEPS)" > $(TEST_LOGS)/releases_1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory test-lane STEPS="$(GATED_TEST_STEPS)" > $(TEST_LOGS)/release_2_0.log 2>&1 & second=$$!; \
-	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
-	for log in releases_1 release_2_0; do echo "== lane $$log"; cat $(TEST_LOGS)/$$log.log; done; \
-	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+	$(MAKE) --no-print-directory test-lane STEPS="$(FAST_TEST_STEPS)" > $(TEST_LOGS)/release_3_0.log 2>&1 & third=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; wait $$third; third_status=$$?; \
+	for log in releases_1 release_2_0 release_3_0; do echo "== lane $$log"; cat $(TEST_LOGS)/$$log.log; done; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ] && [ $$third_status -eq 0 ]
+
+# The floorplan of release 1.0, which every later layout takes its die and
+# pins from, and the patched copies of the sources are made once, before
+# lanes that share them start.
+shared-inputs:
+	$(MAKE) --no-print-directory floorplan fast-source
 
 test-lane:
 	@passed=0; failed=0; \
@@ -97,15 +105,45 @@ early: $(BUILD)/place.def
 # release bars.
 SIGNOFF_CHECKS  := flow-check route-check vt-check vt-check-recovered scan-check equivalence \
                    xcheck random_start
-SIGNOFF_CONFIGS := $(CONFIG) signoff/csi_engine_recovered.toml $(ECO_CONFIG) $(METAL_CONFIG) $(GATED_CONFIGS)
+SIGNOFF_CONFIGS := $(CONFIG) signoff/csi_engine_recovered.toml $(ECO_CONFIG) $(METAL_CONFIG) $(GATED_CONFIGS) \
+                   $(FAST_CONFIGS)
 SIGNOFF_ARGS    ?=
 HANDOFF_NETLIST := SCAN_NETLIST=$(BUILD)/recovered.v EQUIVALENCE_NETLIST=$(BUILD)/recovered.v
 
 # The closed layout's GDS is signed off as well as the recovered one's,
 # which the views bring. The release 1.1 ECO runs on the recovered
 # database, and its own checks and configuration follow those of 1.0.
-signoff: gds views doc/layout.png eco-gds eco-views doc/eco_spares.png metal-gds metal-views \
-         gated-gds gated-views doc/layout_release_2_0.png
+# Release 3.0 builds in a lane of its own beside releases 1.0 to 2.0, and
+# its own checks follow in that lane.
+RELEASE_BUILDS := gds views doc/layout.png eco-gds eco-views doc/eco_spares.png metal-gds metal-views \
+                  gated-gds gated-views doc/layout_release_2_0.png
+FAST_BUILDS    := fast-gds fast-views doc/layout_release_3_0.png
+FAST_RESULTS   := $(BUILD)/release/release_3_0_checks.txt
+
+# Each check of a list runs, and its verdict goes to a results file that
+# the sign-off loop reads.
+check-list:
+	@mkdir -p $(dir $(RESULTS)); : > $(RESULTS); \
+	for check in $(CHECKS); do \
+	    echo "== make $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then echo "$$check passed" >> $(RESULTS); \
+	    else echo "$$check failed" >> $(RESULTS); echo "== make $$check FAILED"; fi; \
+	done
+
+signoff-builds: shared-inputs
+	@mkdir -p $(BUILD)/release
+	@rm -f $(FAST_RESULTS)
+	@$(MAKE) --no-print-directory $(RELEASE_BUILDS) > $(BUILD)/release/builds.log 2>&1 & first=$$!; \
+	{ $(MAKE) --no-print-directory $(FAST_BUILDS) && \
+	  $(MAKE) --no-print-directory check-list CHECKS="$(FAST_CHECKS) $(FAST_POWER_CHECKS)" RESULTS=$(FAST_RESULTS); } \
+	    > $(BUILD)/release/release_3_0.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	for log in builds release_3_0; do echo "== lane $$log"; cat $(BUILD)/release/$$log.log; done; \
+	[ $$first_status -eq 0 ] || echo "== builds of releases 1.0 to 2.0 FAILED"; \
+	[ $$second_status -eq 0 ] || echo "== release 3.0 lane FAILED"; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+
+signoff: signoff-builds
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS) $(GATED_CHECKS) $(POWER_CHECKS); do \
 	    echo "== make $$check"; \
@@ -113,6 +151,11 @@ signoff: gds views doc/layout.png eco-gds eco-views doc/eco_spares.png metal-gds
 	    if $(MAKE) --no-print-directory $$check $$netlists; then :; \
 	    elif cat signoff/pending tb/pending 2>/dev/null | grep -q "^$$check "; then echo "== $$check open, as the pending list says"; \
 	    else failed=$$((failed + 1)); echo "== make $$check FAILED"; fi; \
+	done; \
+	for check in $(FAST_CHECKS) $(FAST_POWER_CHECKS); do \
+	    if grep -qx "$$check passed" $(FAST_RESULTS); then echo "== make $$check passed in the release 3.0 lane"; \
+	    elif cat signoff/pending tb/pending 2>/dev/null | grep -q "^$$check "; then echo "== $$check open, as the pending list says"; \
+	    else failed=$$((failed + 1)); echo "== make $$check FAILED in the release 3.0 lane"; fi; \
 	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
