@@ -167,8 +167,11 @@ fast-views-ports: $(FAST_INPUTS)
 
 # The flow's timing of the hand-off against sign-off's, after a sign-off run
 # of the recovered configuration
+FAST_CORRELATION_DATABASE ?= recovered
+
 fast-timer-correlation: $(FAST_INPUTS)
-	$(FAST_FLOW) timer-correlation CORRELATION_DATABASE=recovered CORRELATION_SIGNOFF=$(FAST_VIEW_SIGNOFF)
+	$(FAST_FLOW) timer-correlation CORRELATION_DATABASE=$(FAST_CORRELATION_DATABASE) \
+	    CORRELATION_SIGNOFF=$(FAST_VIEW_SIGNOFF)
 
 # ----------------------------------------------------------------------------
 # Benches of the patched sources
