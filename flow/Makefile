@@ -48,10 +48,12 @@ picture:   $(BUILD)/place.png
 
 # Each stage reruns only when the content of its inputs changes. A sum file
 # is rewritten only when the new sum differs, and the stage depends on it.
+# The new sum takes the shell's process number, because test lanes that
+# run side by side recompute the sums of the inputs that they share.
 define content_sum
 	@mkdir -p $(dir $(1))
-	@sha256sum $(sort $(2)) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@sha256sum $(sort $(2)) > $(1).new.$$$$ || exit 1; \
+	    if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 $(BUILD)/sums/synth.sum: FORCE
