@@ -315,3 +315,39 @@ a fresh load, so no port shows the difference. A four-state bench check
 that every wrapper's ``rd_data`` is known after each reset from a random
 start state would catch it. The bench is locked for release 2.0, so the
 survivor stays listed.
+
+6. Release 3.0
+==============
+
+Release 3.0 is the 1.59744 GHz grade of release 2.0 on the same outline.
+The plan came with three findings of its review, given in the following
+table with their fixes and the tests or runs that cover them. No RTL
+change was made (run record R21), so no review of an RTL change was
+needed.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix or answer                                Covered by
+==== ============================================ ======== ============================================ ========================================
+F1   The AXI side loses 104.3 ps: sign-off's      high     each clock budgeted by its own loss; the     the first record's port table by group
+     +28.6 ps on the s_axi inputs of release               port paths were first timed with release     in the flow's timing (R19); the setup
+     2.0 becomes about -75.7 ps, and the west              2.0's netlist placed and repaired at the     items on s_axi_* (+11.8 ps) and est_*
+     stream's control inputs go from +21.6 to              new periods, where both groups were          (+12.4 ps) of the sign-off of
+     about -30.6 ps, on same-cycle paths whose             positive, and synthesis at the new periods   csi_engine_fast_recovered (R21, R22)
+     input hold at FF leaves no room                       then closed them without an RTL change or
+                                                           a new cycle
+F2   A power goal of release 2.0's 86.544 mW      high     the goal is release 1.2's 95.86 mW scaled    sign-off's power_mw goal on
+     scaled by 13/12 leaves 0.15 mW, because the           to 103.85 mW; the records set the workload   csi_engine_fast_recovered (R22), and
+     bank budget scales and leakage does not,              power beside release 2.0's scaled to         the group comparison in R22
+     and would block the release                           93.61 mW, by group
+F3   The faster clock exists nowhere that the     high     grade constraints (``constraints/fast/``)    ``signoff validate`` on both grade
+     flow, sign-off or the power measurement               and settings (``flow/fast/``) chosen by the  configurations; the lock, design and
+     reads: the constraints, the setup file's              grade's build alone; modes of the            bench checks and the early run of
+     func mode, the bench's default period, the            1.47456 GHz grade moved to                   csi_engine_fast in CI; the period that
+     idle-power bench and the bank figures                 ``signoff/csi_engine.grade.toml`` and the    the idle-power log prints (R22)
+                                                           grade's own modes in its configurations;
+                                                           the period plusarg in the grade's design
+                                                           file and workload; ``+period_fs`` and the
+                                                           scaled bank figures for the grade's idle
+                                                           power
+==== ============================================ ======== ============================================ ========================================
+

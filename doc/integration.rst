@@ -20,6 +20,13 @@ the south edge. The ports and the register map are given in the
 Piestewa-CSI interface specification, and the function in the Piestewa-CSI
 specification.
 
+The hand-off of release 3.0 is the 1.59744 GHz speed grade of release
+2.0: the same RTL, synthesized and laid out anew for core_clk at
+626.001 ps and axi_clk at 1,252.003 ps on the same outline, pins, stack
+plan and power grid, and then recovered for leakage. Section 12 gives what
+the grade changes, from the run records R19 to R23. Release 2.0 stays the
+1.47456 GHz grade, and both are built from the same checkout.
+
 The hand-off of release 2.0 is a new layout of the function of release
 1.2 with the free-running units clock-gated, laid out from its own
 synthesis by the flow of release 1.0 on the same outline, pins, macro
@@ -903,7 +910,119 @@ the edge that loads the last word (3,000 cycles). Sign-off's workload
 power adds a fixed 49 mW of bank budget whatever the banks do, so it is no
 measure of energy per report.
 
-12. What was not checked
+12. Release 3.0
+===============
+
+12.1 Clocks and function
+------------------------
+
+Release 3.0 is the 1.59744 GHz speed grade of release 2.0. Its clocks are
+given in the following table. They come from one source with rising edges
+aligned, as in every release, and the uncertainties and port budgets of
+section 4.2 are unchanged.
+
+=========== ============ ============== ============================
+Clock       Period       Frequency      Release 2.0
+=========== ============ ============== ============================
+core_clk    626.001 ps   1597.44 MHz    678.168 ps, 1474.56 MHz
+axi_clk     1252.003 ps  798.72 MHz     1356.336 ps, 737.28 MHz
+=========== ============ ============== ============================
+
+The RTL, the ports, the registers and every cycle are those of release
+2.0, and a report still takes 3,000 core_clk cycles, now 1.878 us. The
+minimum reset lengths of four cycles are 2.504 ns for ``core_rst_n`` and
+5.008 ns for ``axi_rst_n``. The scan chains are seven of 2,098 or 2,099
+flops on core_clk and one of 91 on axi_clk, stitched anew. Shift stays at
+200 MHz.
+
+12.2 Hand-off files
+-------------------
+
+The LEF and the Liberty models are kept in ``views/release_3_0/``, and
+``make fast-views`` writes the GDS, netlist, SPEF and mode constraints
+under ``<folder>/fast/views``. The LEF equals release 2.0's apart from
+its header: outline, pins and blockages are the same, so either grade
+fits the same place in the chip. The SPEF of release 3.0 comes from
+OpenROAD's extractor, as sign-off's does, where that of releases 1.0 to
+2.0 comes from the layout tool's (run record R20).
+
+12.3 Timing arcs
+----------------
+
+The SS model gives core_clk a minimum period of 622.400 ps, 3.6 ps under
+626.001 ps, and axi_clk one of 760.4 ps. Release 2.0's model gives
+678.165 ps for core_clk. ``make fast-views-ports`` sets the models beside
+sign-off's port timing, as section 11.3 does for release 2.0 (run record
+R22, section 3). Sign-off's worst slack of each group of ports at the
+binding corner is given in the following table for both grades.
+
+===================== ======== ================ ================
+Ports                 Check    Release 3.0      Release 2.0
+===================== ======== ================ ================
+``est_data``          setup SS 71.5 ps          92.2 ps
+``est_*`` control in  setup SS 12.4 ps          21.6 ps
+``s_axi_*`` in        setup SS 11.8 ps          28.6 ps
+``scan_in``           setup SS 55.5 ps          79.6 ps
+``est_ready``         setup SS 71.6 ps          117.5 ps
+``rpt_*``             setup SS 51.5 ps          116.1 ps
+``s_axi_*`` out, irq  setup SS 250.8 ps         355.8 ps
+``scan_out``          setup SS 51.0 ps          64.5 ps
+``est_data``          hold FF  17.7 ps          36.2 ps
+``est_*`` control in  hold FF  25.3 ps          30.2 ps
+``s_axi_*`` in        hold FF  10.8 ps          11.2 ps
+``scan_in``           hold FF  10.8 ps          23.9 ps
+``est_ready``         hold FF  82.7 ps          101.4 ps
+``rpt_*``             hold FF  46.4 ps          45.9 ps
+``s_axi_*`` out, irq  hold FF  52.8 ps          52.8 ps
+``scan_out``          hold FF  81.4 ps          72.6 ps
+===================== ======== ================ ================
+
+As for release 2.0, the models read the inputs more favourably than
+sign-off: by up to 20.9 ps of setup at SS (21.1 ps on the stream's
+control, 20.8 ps on ``scan_in``) and up to 17.0 ps of hold at FF. At the
+outputs they agree with sign-off within 8.6 ps. The chip must keep 21 ps
+of setup margin at SS and 17 ps of hold margin at FF at the inputs beyond
+what the models show, or time the block flat with its netlist and
+sign-off's parasitics. The bank lead of section 11.2 holds for release 3.0
+with 38.5 to 54.6 ps at SS and 21.8 to 35.7 ps at FF (R22, section 5).
+
+12.4 Power and IR drop
+----------------------
+
+The power of release 3.0 at TT is given in the next table beside release
+2.0's, from sign-off of the recovered databases and from ``make
+idle-power-release-3-0`` (R22).
+
+=============================== ================ ================
+Figure                          Release 3.0      Release 2.0
+=============================== ================ ================
+Workload power (sign-off)       94.47 mW         86.54 mW
+Leakage                         1.839 mW         1.799 mW
+Idle power                      3.166 mW         3.206 mW
+Leakage share in idle           60.9%            58.3%
+Energy of one report            77.51 nJ         77.01 nJ
+Static IR drop, worst rail      1.89%            2.19%
+Bank figures at full rate       3.25 and 5.417   3 and 5 mW
+                                mW
+=============================== ================ ================
+
+The banks are counted at the grade's figures, 3.25 mW for each 256x64 and
+5.417 mW for each 256x128 and for the coefficient store. The grid, the
+bump model and the drop limit of section 5 are unchanged.
+
+12.5 Telling the grades apart
+-----------------------------
+
+Software cannot tell releases 2.0 and 3.0 apart: ID.VERSION reads 0x03 in
+both, and no register or port cycle differs. The chip tells them apart by
+the hand-off files that it integrates, ``views/release_3_0/`` against
+``views/release_2_0/``, whose cell name and LEF are the same. The SS
+models differ in core_clk's minimum period (622.400 against 678.165 ps),
+so a chip timed at 626.001 ps with release 2.0's model reports a
+violation at the block's clock pin, and the chip's own timing at its
+clock is the check that the right grade is in place.
+
+13. What was not checked
 ========================
 
 The following items were not checked, or rest on estimates:
@@ -938,3 +1057,7 @@ The following items were not checked, or rest on estimates:
   sign-off (section 11.3). Neither was timed by a chip-level flow.
 * The bank lead of release 2.0 is set once against the mean register and
   only reported per bank (section 11.2); no bank's lead was set on its own.
+* The models of release 3.0 read the inputs up to 21 ps more favourably
+  than sign-off (section 12.3), and the flow's own port timing differs
+  from sign-off's by more (run record R21, section 5). Neither cause was
+  traced.

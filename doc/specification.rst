@@ -19,7 +19,8 @@ The block is one flat ASAP7 level named ``csi_engine``, clocked at
 80,041 standard cells and places 88,434, against the planned 80,000
 (run records R08 and R12). Release 1.1 adds 42 cells net by its
 engineering change and 936 spare cells, and places 89,412 (run record
-R14).
+R14). Release 3.0 is a faster speed grade of release 2.0 on the same
+outline, with core_clk at 1.59744 GHz (section 2.1).
 
 Channel estimation sends covariance and eigenvector sets on the west
 stream, and the block stores them in SRAM. On a START command a beam search
@@ -71,6 +72,19 @@ Clock       Period       Frequency          Setup uncertainty Hold uncertainty
 =========== ============ ================== ================= ================
 core_clk    678.168 ps   1474.56 MHz        20 ps             8 ps
 axi_clk     1356.336 ps  737.28 MHz         40 ps             8 ps
+=========== ============ ================== ================= ================
+
+Release 3.0 is the same block at a faster speed grade, 13 and 6.5 times
+the 122.88 MHz sample rate, with the clocks of the next table. The
+uncertainties, the port budgets, the corners, the outline and every cycle
+of the ports and registers are those of release 2.0, so one report of
+3,000 cycles takes 1.878 us instead of 2.035 us.
+
+=========== ============ ================== ================= ================
+Clock       Period       Frequency          Setup uncertainty Hold uncertainty
+=========== ============ ================== ================= ================
+core_clk    626.001 ps   1597.44 MHz        20 ps             8 ps
+axi_clk     1252.003 ps  798.72 MHz         40 ps             8 ps
 =========== ============ ================== ================= ================
 
 Paths between the clocks are timed as synchronous paths of one core_clk
@@ -129,8 +143,8 @@ The effects of one reset alone are as follows.
 ------------------------
 
 The minimum low time of each reset pin is four cycles of its own clock:
-2.713 ns for ``core_rst_n`` and 5.425 ns for ``axi_rst_n``. The derivation
-is below. A pin held low for n cycles keeps ``reset`` high for at least
+2.713 ns for ``core_rst_n`` and 5.425 ns for ``axi_rst_n`` (2.504 ns and
+5.008 ns at the 1.59744 GHz grade). The derivation is below. A pin held low for n cycles keeps ``reset`` high for at least
 n + 1 cycles.
 
 * The clock gates need ``reset`` high for two cycles: one for the gate's
@@ -157,6 +171,7 @@ and together.
 Mode             test_mode     scan_en   Clocks
 ================ ============= ========= =====================================
 func             0             0         core_clk 678.168 ps, axi_clk 1356.336 ps
+                                         (626.001 ps and 1252.003 ps in release 3.0)
 shift            1             1         both 5.0 ns (200 MHz) from the tester
 ================ ============= ========= =====================================
 
@@ -1108,6 +1123,14 @@ path that its own timer reads below zero, because the timing models and
 parasitics that are handed off come from that timer's extraction, while
 sign-off extracts its own (run record R18).
 
+At the 1.59744 GHz grade the banks are counted at 3.25 mW for each 256x64
+and 5.417 mW for each 256x128, and the coefficient store at 5.417 mW, the
+figures of release 2.0 scaled by 13/12 with the clock. The bank budget is
+then 53.09 mW, of which 47.67 mW sits in the western half. The drop stays
+within the same 2.5% on each rail. Sign-off's workload power must stay
+within 103.85 mW, release 1.2's 95.86 mW scaled by 13/12, and leakage must
+be at least half of the idle power at TT, as in release 2.0.
+
 10. Unit interfaces
 ===================
 
@@ -1256,6 +1279,8 @@ Release VERSION    Change
 2.0     0x03       the units that release 1.2 clocks on every edge are
                    clock-gated (section 8), with the function, register map
                    and port cycles of release 1.2
+3.0     0x03       the 1.59744 GHz speed grade of release 2.0 on the same
+                   outline and pins (section 2.1)
 ======= ========== ==========================================================
 
 The change of release 1.1 adds 59 cells and removes 17 in the units u_pack
@@ -1267,3 +1292,10 @@ Release 2.0 keeps VERSION at 0x03, because neither a register nor a port
 cycle changes, so software cannot tell releases 1.2 and 2.0 apart. It adds
 76 clock gates and leaves 235 flip-flops free-running besides the eight of
 the reset synchronizers, against 5,777 in release 1.2.
+
+Release 3.0 takes the RTL of release 2.0 unchanged and keeps VERSION at
+0x03. Synthesis and layout at the grade's periods closed every path class,
+the same-cycle port paths among them, so no fourth RTL patch was needed
+(run records R19 and R21). Software cannot tell releases 2.0 and 3.0
+apart, and the chip tells them apart by the views it integrates
+(integration notes, section 12).

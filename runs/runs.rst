@@ -56,6 +56,13 @@ R17   ab55bc5, release, 2.0 recovered  sign-off     +9.7      0.0       +9.1    
 R18   a6a873a, recovery with speed-up  sign-off     +9.7      0.0       +8.9      0        0         66.2%
 R18   3fd6eea, release, 2.0 closed     sign-off     +13.8     0.0       +9.1      0        0         66.2%
 R18   3fd6eea, release, 2.0 recovered  sign-off     +9.7      0.0       +8.9      0        0         66.2%
+R19   2.0 netlist at 626 ps, placed    placement    -11.7     -66.5     n/a       n/a      n/a       65.1%
+R19   2.0 netlist at 626 ps, trees     global route -21.1     n/a       -8.1      0        n/a       n/a
+R19   2.0 netlist at 626 ps, routed    routing      0.0       0.0       0.0       0        0         n/a
+R21   372edee, 3.0 synthesized at 626  placement    -88.1     -364.0    n/a       n/a      n/a       65.1%
+R21   372edee, 3.0                     routing      0.0       0.0       0.0       0        0         n/a
+R21   372edee, 3.0 closed              sign-off     +14.0     0.0       +10.0     0        0         66.8%
+R22   564dca4, 3.0 recovered           sign-off     +9.4      0.0       +9.8      0        0         66.8%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -83,6 +90,13 @@ run, which also gave the rows of R13 and R15 again with the same figures.
 R18's first row is the whole sign-off of the recovered layout with the
 recovery's speed-up step in the working copy, and the other two the
 sign-off of both release 2.0 layouts in the second release run.
+R19's rows are release 2.0's netlist under the 1.59744 GHz grade's
+constraints, in the flow's own timing: its placement, its clock trees
+routed globally (hold before the route stage's repair) and its detailed
+route. R21's rows are release 3.0, synthesized at the grade's period, in
+the flow's timing and in sign-off's on its closed layout, and R22's row
+the sign-off of its recovered layout in the working copy. R20 compared
+timers on existing databases and has no row.
 
 ``make test`` from a clean clone of commit 22a333d, run as CI runs it
 (``.ci/run`` with an empty HOME), passed both lanes, the fourteen steps of
