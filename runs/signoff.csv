@@ -29,6 +29,36 @@ csi_engine_eco,setup_slack_ns,0.002024
 csi_engine_eco,synth_cells,78857
 csi_engine_eco,timed_endpoints,61893
 csi_engine_eco,wire_length_um,512633
+csi_engine_fast,bench_report_cycles,3000
+csi_engine_fast,cell_area_um2,13357
+csi_engine_fast,core_area_um2,39423.7
+csi_engine_fast,die_area_um2,40339.4
+csi_engine_fast,die_aspect,2
+csi_engine_fast,excepted_endpoints,16
+csi_engine_fast,exceptions,9
+csi_engine_fast,hold_slack_ns,0.00997
+csi_engine_fast,max_delays_ns,1.878
+csi_engine_fast,period_ns,0.626001
+csi_engine_fast,power_mw,95.1885
+csi_engine_fast,setup_slack_ns,0.013996
+csi_engine_fast,synth_cells,76497
+csi_engine_fast,timed_endpoints,62093
+csi_engine_fast,wire_length_um,501833
+csi_engine_fast_recovered,bench_report_cycles,3000
+csi_engine_fast_recovered,cell_area_um2,13357
+csi_engine_fast_recovered,core_area_um2,39423.7
+csi_engine_fast_recovered,die_area_um2,40339.4
+csi_engine_fast_recovered,die_aspect,2
+csi_engine_fast_recovered,excepted_endpoints,16
+csi_engine_fast_recovered,exceptions,9
+csi_engine_fast_recovered,hold_slack_ns,0.009834
+csi_engine_fast_recovered,max_delays_ns,1.878
+csi_engine_fast_recovered,period_ns,0.626001
+csi_engine_fast_recovered,power_mw,94.4692
+csi_engine_fast_recovered,setup_slack_ns,0.009366
+csi_engine_fast_recovered,synth_cells,76497
+csi_engine_fast_recovered,timed_endpoints,62093
+csi_engine_fast_recovered,wire_length_um,501833
 csi_engine_gated,bench_report_cycles,3000
 csi_engine_gated,cell_area_um2,13106.7
 csi_engine_gated,core_area_um2,39423.7
