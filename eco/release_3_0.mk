@@ -129,10 +129,10 @@ FAST_CONFIGS          := $(FAST_CONFIG) $(FAST_RECOVERED_CONFIG)
 FAST_NETLIST          ?= $(FAST_DIR)/route.v
 
 FAST_CHECKS := fast-bench-identity fast-flow-check fast-route-check fast-vt-check fast-scan-check \
-               fast-equivalence fast-xcheck fast-random-start fast-bank-lead
+               fast-equivalence fast-xcheck fast-random-start fast-bank-lead fast-clock-slew
 
 .PHONY: fast-bench-identity fast-flow-check fast-route-check fast-vt-check fast-scan-check \
-        fast-equivalence fast-xcheck fast-random-start fast-bank-lead fast-units fast-bench \
+        fast-equivalence fast-xcheck fast-random-start fast-bank-lead fast-clock-slew fast-units fast-bench \
         fast-function fast-early fast-views-ports fast-timer-correlation
 
 fast-flow-check: $(FAST_INPUTS)
@@ -147,6 +147,11 @@ fast-route-check: $(FAST_INPUTS)
 fast-bank-lead: $(FAST_INPUTS)
 	$(FAST_FLOW) recover
 	$(FAST_FLOW) bank-lead bank-lead-fault LEAD_DATABASE=recovered
+
+# Clock-pin slew of the hand-off at every corner and mode, with its fault
+fast-clock-slew: $(FAST_INPUTS)
+	$(FAST_FLOW) recover
+	$(FAST_FLOW) clock-slew clock-slew-fault SLEW_DATABASE=recovered
 
 fast-vt-check: $(FAST_INPUTS)
 	$(FAST_FLOW) -k vt-check vt-check-recovered

@@ -28,7 +28,7 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/extraction.tcl flow/kit
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
         route-check vt-check equivalence scan-check cell-origins bank-lead bank-lead-fault \
-        timing-classes timer-correlation FORCE
+        timing-classes timer-correlation clock-slew clock-slew-fault FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -324,6 +324,37 @@ timer-correlation: $(BUILD)/$(CORRELATION_DATABASE).odb flow/checks/timer_correl
 	done
 	python3 flow/checks/timer_correlation.py $(CORRELATION_OUT) $(CORRELATION_SIGNOFF) \
 	    | tee $(CORRELATION_OUT).txt; exit $${PIPESTATUS[0]}
+
+# Slew at every register and bank clock pin of a routed database, at SS,
+# TT and FF in both modes, one session each. Register clock pins are held
+# to sign-off's limit for clock slew, which it applies to them alone, and
+# bank clock pins to the banks' Liberty limit. clock-slew-fault sets a
+# limit that the trees cannot meet, and the check must fail on it.
+SLEW_DATABASE         ?= $(VIEW_SOURCE)
+CLOCK_SLEW_LIMIT      ?= 60
+BANK_CLOCK_SLEW_LIMIT ?= 227
+
+clock-slew: $(BUILD)/$(SLEW_DATABASE).odb flow/checks/clock_slew.tcl
+	@mkdir -p $(BUILD)/logs
+	@status=0; for corner in ss tt ff; do for mode in func shift; do \
+	    log=$(BUILD)/logs/clock_slew_$${corner}_$$mode.log; \
+	    SLEW_DATABASE=$(SLEW_DATABASE) CORNER=$$corner MODE=$$mode CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	        BANK_CLOCK_SLEW_LIMIT=$(BANK_CLOCK_SLEW_LIMIT) \
+	        $(LAYOUT) $(LAYOUT_LOG) $$log flow/checks/clock_slew.tcl > /dev/null || status=1; \
+	    grep -q '^clock slew: ' $$log || { echo "clock-slew: FAIL no figure in $$log"; status=1; }; \
+	    grep -E '^(FAIL|clock slew)' $$log; \
+	done; done; exit $$status
+
+clock-slew-fault: $(BUILD)/$(SLEW_DATABASE).odb flow/checks/clock_slew.tcl
+	@mkdir -p $(BUILD)/logs
+	@log=$(BUILD)/logs/clock_slew_fault.log; \
+	SLEW_DATABASE=$(SLEW_DATABASE) CORNER=ss MODE=func CLOCK_SLEW_LIMIT=10 BANK_CLOCK_SLEW_LIMIT=$(BANK_CLOCK_SLEW_LIMIT) \
+	    $(LAYOUT) $(LAYOUT_LOG) $$log flow/checks/clock_slew.tcl > /dev/null; \
+	result=$$?; grep -E '^(FAIL|clock slew)' $$log; \
+	if [ $$result -eq 0 ]; then echo "clock-slew-fault: FAIL, the check passed a 10 ps limit"; exit 1; fi; \
+	grep -q '^FAIL clock slew: .* over 10.0 ps' $$log \
+	    || { echo "clock-slew-fault: FAIL, the check failed, but not on the limit"; exit 1; }; \
+	echo "clock-slew-fault: the check fails on a limit of 10 ps, as it must"
 
 # ----------------------------------------------------------------------------
 # Equivalence
