@@ -133,7 +133,7 @@ FAST_CHECKS := fast-bench-identity fast-flow-check fast-route-check fast-vt-chec
 
 .PHONY: fast-bench-identity fast-flow-check fast-route-check fast-vt-check fast-scan-check \
         fast-equivalence fast-xcheck fast-random-start fast-bank-lead fast-clock-slew fast-units fast-bench \
-        fast-function fast-early fast-views-ports fast-timer-correlation
+        fast-function fast-early fast-views-ports fast-timer-correlation fast-handoff-timing
 
 fast-flow-check: $(FAST_INPUTS)
 	$(FAST_FLOW) place recover
@@ -147,6 +147,11 @@ fast-route-check: $(FAST_INPUTS)
 fast-bank-lead: $(FAST_INPUTS)
 	$(FAST_FLOW) recover
 	$(FAST_FLOW) bank-lead bank-lead-fault LEAD_DATABASE=recovered
+
+# The hand-off's DEF and SPEF in the open timer
+fast-handoff-timing: $(FAST_INPUTS)
+	$(FAST_FLOW) recover
+	$(FAST_FLOW) handoff-timing HANDOFF_DATABASE=recovered
 
 # Clock-pin slew of the hand-off at every corner and mode, with its fault
 fast-clock-slew: $(FAST_INPUTS)

@@ -28,7 +28,7 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/extraction.tcl flow/kit
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
         route-check vt-check equivalence scan-check cell-origins bank-lead bank-lead-fault \
-        timing-classes timer-correlation clock-slew clock-slew-fault FORCE
+        timing-classes timer-correlation clock-slew clock-slew-fault handoff-timing FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -355,6 +355,20 @@ clock-slew-fault: $(BUILD)/$(SLEW_DATABASE).odb flow/checks/clock_slew.tcl
 	grep -q '^FAIL clock slew: .* over 10.0 ps' $$log \
 	    || { echo "clock-slew-fault: FAIL, the check failed, but not on the limit"; exit 1; }; \
 	echo "clock-slew-fault: the check fails on a limit of 10 ps, as it must"
+
+# The hand-off's DEF and SPEF timed by the open timer under the committed
+# constraints, at SS and FF in both modes, one session each
+HANDOFF_DATABASE ?= $(VIEW_SOURCE)
+
+handoff-timing: $(BUILD)/$(HANDOFF_DATABASE).odb flow/checks/handoff_timing.tcl
+	@mkdir -p $(BUILD)/logs
+	@status=0; for corner in ss ff; do for mode in func shift; do \
+	    log=$(BUILD)/logs/handoff_timing_$${corner}_$$mode.log; \
+	    HANDOFF_DATABASE=$(HANDOFF_DATABASE) CORNER=$$corner MODE=$$mode \
+	        $(VIEWER) -threads 4 flow/checks/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -q '^handoff timing: ' $$log || { echo "handoff-timing: FAIL no figure in $$log"; status=1; }; \
+	    grep -E '^(FAIL|handoff timing)' $$log; \
+	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence
