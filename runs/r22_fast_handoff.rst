@@ -153,10 +153,59 @@ by 38.5 (``u_cov[2]``) to 54.6 ps (``u_eig[1]``), and at FF by 21.8
 (``u_eig[2]``) to 35.7 ps (``u_coef``). Its fault, the coefficient store's
 gate hung below the register tree, failed the check with a lag of 57.4 ps.
 
-6. What failed or was not checked
+6. Clock-pin slew
+=================
+
+``make fast-clock-slew`` times the hand-off at SS, TT and FF in modes
+func and shift, one session each, and holds every register clock pin to
+60 ps, the limit of sign-off's clock slew, which sign-off applies to
+register pins (its figure, 36.8 ps at TT, equals the worst register pin
+of this check). Bank clock pins are held to the banks' Liberty limit of
+227 ps. The results are given in the following table, the same in both
+modes.
+
+====== ================= ==================
+Corner Register pins     Bank pins
+====== ================= ==================
+SS     45.6 ps           72.7 ps
+TT     36.8 ps           53.8 ps
+FF     35.0 ps           44.1 ps
+====== ================= ==================
+
+The worst bank pin is ``u_eig[2]``'s, whose gate stands 26.3 um from it.
+Release 2.0's recovered database reads 46.1 ps at its worst register pin
+and 67.9 ps at its worst bank pin at SS. With a limit of 10 ps the check
+fails, as its fault requires.
+
+7. Hand-off timing in the open timer
+====================================
+
+The recovery's own timer read -0.38 ps of hold at FF, so the hand-off was
+also timed by the open timer, which has no joint switching of inputs,
+from its DEF and the SPEF that is handed off, under the committed
+constraints (``make fast-handoff-timing``, added after the release commit
+in d5eb5d4 and run on the working copy's hand-off database). The results
+are given in the next table.
+
+====== ====== ============ ============
+Corner Mode   Setup        Hold
+====== ====== ============ ============
+SS     func   +9.37 ps     +25.88 ps
+SS     shift  +3,504.75 ps +42.91 ps
+FF     func   +174.94 ps   +9.83 ps
+FF     shift  +3,730.17 ps +10.77 ps
+====== ====== ============ ============
+
+These are sign-off's own worst slacks (+9.4 ps and +9.8 ps). With
+core_clk's period cut to 560 ps in a copy of the constraints, the check
+failed on a negative setup slack, as it must.
+
+8. What failed or was not checked
 =================================
 
-The recovery's own timer reads one hold endpoint 16.3 ps worse than
+The bank clock pins are not held to 60 ps at SS, where they reach
+72.7 ps, because sign-off judges clock slew at register pins alone. The
+recovery's own timer reads one hold endpoint 16.3 ps worse than
 sign-off, so its hold guard on that scene held at -0.38 ps instead of the
 9 ps guard. Idle power is measured at zero delay for one workload case.
 The models' favourable reading of the inputs was not traced further than

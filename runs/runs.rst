@@ -98,6 +98,14 @@ the flow's timing and in sign-off's on its closed layout, and R22's row
 the sign-off of its recovered layout in the working copy. R20 compared
 timers on existing databases and has no row.
 
+``make test`` from a clean clone of commit 5858fd6, run as CI runs it
+(``.ci/run`` with an empty HOME), passed all three lanes, the fourteen
+steps of releases 1.0 to 1.2, the ten of release 2.0 and the six of
+release 3.0 (bench identity, lock, design and bench, routing, routed
+layout check, proof and early sign-off), side by side in 22 min 17 s on
+8, 8 and 6 threads, its last two minutes beside the start of the release
+run of R23.
+
 ``make test`` from a clean clone of commit 22a333d, run as CI runs it
 (``.ci/run`` with an empty HOME), passed both lanes, the fourteen steps of
 releases 1.0 to 1.2 and the ten of release 2.0 (the bank lead check
