@@ -63,6 +63,8 @@ R21   372edee, 3.0 synthesized at 626  placement    -88.1     -364.0    n/a     
 R21   372edee, 3.0                     routing      0.0       0.0       0.0       0        0         n/a
 R21   372edee, 3.0 closed              sign-off     +14.0     0.0       +10.0     0        0         66.8%
 R22   564dca4, 3.0 recovered           sign-off     +9.4      0.0       +9.8      0        0         66.8%
+R23   e404f67, release, 3.0 closed     sign-off     +14.0     0.0       +10.0     0        0         66.8%
+R23   e404f67, release, 3.0 recovered  sign-off     +9.4      0.0       +9.8      0        0         66.8%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -96,7 +98,9 @@ routed globally (hold before the route stage's repair) and its detailed
 route. R21's rows are release 3.0, synthesized at the grade's period, in
 the flow's timing and in sign-off's on its closed layout, and R22's row
 the sign-off of its recovered layout in the working copy. R20 compared
-timers on existing databases and has no row.
+timers on existing databases and has no row. R23's rows are the sign-off
+of both release 3.0 layouts in its release run, in which the six earlier
+configurations passed their record check against runs/signoff.csv.
 
 ``make test`` from a clean clone of commit 5858fd6, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all three lanes, the fourteen
