@@ -3,7 +3,7 @@
 # Sign-off configuration of the csi_engine block
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml", "signoff/csi_engine.sources.toml",
            "signoff/csi_engine.grade.toml",
            "signoff/csi_engine.faults.toml"]
 design = "design.json"

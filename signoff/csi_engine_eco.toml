@@ -3,7 +3,7 @@
 # Sign-off of the release 1.1 ECO database
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml", "signoff/csi_engine.sources.toml",
            "signoff/csi_engine.grade.toml"]
 
 # 'make eco-source' writes the patched design file, whose paths lead into

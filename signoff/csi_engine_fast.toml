@@ -3,7 +3,7 @@
 # Sign-off of the release 3.0 closed layout
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine_fast.limits.toml", "signoff/csi_engine.setup.toml",
+include = ["signoff/csi_engine_fast.limits.toml", "signoff/csi_engine.setup.toml", "signoff/csi_engine.sources.toml",
            "signoff/csi_engine_fast.faults.toml"]
 
 # 'make fast-source' writes the design file of the release 3.0 sources, whose

@@ -3,7 +3,7 @@
 # Sign-off of the leakage-recovered release 3.0 database
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine_fast.limits.toml", "signoff/csi_engine.setup.toml"]
+include = ["signoff/csi_engine_fast.limits.toml", "signoff/csi_engine.setup.toml", "signoff/csi_engine.sources.toml"]
 
 # 'make fast-source' writes the design file of the release 3.0 sources.
 design = "$build/fast/design.json"

@@ -3,7 +3,7 @@
 # Sign-off of the release 2.0 closed layout
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml", "signoff/csi_engine.sources.toml",
            "signoff/csi_engine.grade.toml",
            "signoff/csi_engine_gated.faults.toml"]
 

@@ -3,7 +3,7 @@
 # Sign-off of the leakage-recovered release 2.0 database
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml", "signoff/csi_engine.sources.toml",
            "signoff/csi_engine.grade.toml"]
 
 # 'make gated-source' writes the design file of the release 2.0 sources.

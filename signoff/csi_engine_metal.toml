@@ -3,7 +3,7 @@
 # Sign-off of the release 1.2 spare-cell database
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml", "signoff/csi_engine.sources.toml",
            "signoff/csi_engine.grade.toml"]
 
 # 'make metal-source' writes the design file of the release 1.2 sources.

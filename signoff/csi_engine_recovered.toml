@@ -3,7 +3,7 @@
 # Sign-off of the leakage-recovered csi_engine database
 # ----------------------------------------------------------------------------
 
-include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml",
+include = ["signoff/csi_engine.limits.toml", "signoff/csi_engine.setup.toml", "signoff/csi_engine.sources.toml",
            "signoff/csi_engine.grade.toml",
            "signoff/csi_engine.views.toml"]
 design = "design.json"
