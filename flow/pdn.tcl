@@ -76,8 +76,10 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 # ----------------------------------------------------------------------------
 
 # VDD pads lie on a square pitch from half a pitch inside the die, VSS pads
-# half a pitch further in both directions. Each pad feeds the M9 straps of
-# its net that run under it, at points one step apart along each strap.
+# half a pitch further in both directions. With bump_centred set, the
+# pattern of both rails is centred on the die instead, so that the pads
+# follow a die of any size. Each pad feeds the M9 straps of its net that run
+# under it, at points one step apart along each strap.
 proc strap_centres {net layer} {
     set dbu [[ord::get_db_block] getDefUnits]
     set centres {}
@@ -95,19 +97,31 @@ set die [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
+set half_pitch [expr {$bump_pitch / 2}]
+set origin_x $half_pitch
+set origin_y $half_pitch
+if {[info exists bump_centred] && $bump_centred} {
+    set columns [expr {floor(($die_width - $bump_size) / $half_pitch)}]
+    set rows    [expr {floor(($die_height - $bump_size) / $half_pitch)}]
+    set origin_x [expr {($die_width - $columns * $half_pitch) / 2}]
+    set origin_y [expr {($die_height - $rows * $half_pitch) / 2}]
+}
+
 set sources [open $build/reports/power_sources.toml w]
-foreach net {VDD VSS} start [list [expr {$bump_pitch / 2}] $bump_pitch] volts [list $supply_voltage 0] {
+foreach net {VDD VSS} offset [list 0 $half_pitch] volts [list $supply_voltage 0] {
     set vsrc [open $build/reports/$net.vsrc w]
     set straps [strap_centres $net M9]
     set points {}
+    set fed {}
     set pads 0
-    for {set y $start} {$y + $bump_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-        for {set x $start} {$x + $bump_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$origin_y + $offset}]} {$y + $bump_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+        for {set x [expr {$origin_x + $offset}]} {$x + $bump_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
             incr pads
             foreach strap $straps {
                 if {abs($strap - $x) > $bump_size / 2} {
                     continue
                 }
+                lappend fed $strap
                 for {set along [expr {$y - $bump_size / 2 + $bump_point_step / 2}]} \
                     {$along < $y + $bump_size / 2} \
                     {set along [expr {$along + $bump_point_step}]} {
@@ -119,6 +133,11 @@ foreach net {VDD VSS} start [list [expr {$bump_pitch / 2}] $bump_pitch] volts [l
     }
     close $vsrc
     puts "pdn: $pads $net pads, [llength $points] feed points"
+    if {[llength $fed]} {
+        set fed [lsort -real -unique $fed]
+        puts [format "pdn: %s fed on M9 straps from x = %.2f to %.2f um, %.2f um from the west edge and %.2f um from the east" \
+            $net [lindex $fed 0] [lindex $fed end] [lindex $fed 0] [expr {$die_width - [lindex $fed end]}]]
+    }
     puts $sources "sources.$net = \[\n    [join $points ",\n    "],\n\]"
 }
 close $sources
