@@ -265,7 +265,8 @@ eco-bench: $(ECO_DESIGN)
 # Pictures
 # ----------------------------------------------------------------------------
 
-doc/eco_spares.png: $(ECO_DIR)/final.odb eco/picture_spares.tcl
+$(PICTURES)/eco_spares.png: $(ECO_DIR)/final.odb eco/picture_spares.tcl
+	@mkdir -p $(PICTURES)
 	DEF=$(ECO_DIR)/final.def DRAWING=$(ECO_DIR)/eco_spares.mvg $(VIEWER) eco/picture_spares.tcl \
 	    > $(ECO_DIR)/logs/picture_spares.log 2>&1 || (tail -20 $(ECO_DIR)/logs/picture_spares.log; exit 1)
 	convert +antialias mvg:$(ECO_DIR)/eco_spares.mvg -colors 32 \

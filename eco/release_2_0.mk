@@ -187,7 +187,8 @@ gated-bench-identity-fault: $(GATED_DESIGN)
 
 # The README's picture of release 2.0, drawn from its closed database as
 # doc/layout.png is for release 1.0
-doc/layout_release_2_0.png: $(GATED_DIR)/final.odb flow/picture.tcl
+$(PICTURES)/layout_release_2_0.png: $(GATED_DIR)/final.odb flow/picture.tcl
+	@mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen DEF=$(GATED_DIR)/final.def IMAGE=$(GATED_DIR)/final.png ROUTED=1 \
 	    RESOLUTION=0.3 $(VIEWER) flow/picture.tcl
 	convert $(GATED_DIR)/final.png -colors 48 $@

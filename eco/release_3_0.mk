@@ -252,7 +252,8 @@ idle-target-fast:
 # ----------------------------------------------------------------------------
 
 # The README's picture of release 3.0, from its closed database
-doc/layout_release_3_0.png: $(FAST_DIR)/final.odb flow/picture.tcl
+$(PICTURES)/layout_release_3_0.png: $(FAST_DIR)/final.odb flow/picture.tcl
+	@mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen DEF=$(FAST_DIR)/final.def IMAGE=$(FAST_DIR)/final.png ROUTED=1 \
 	    RESOLUTION=0.3 $(VIEWER) flow/picture.tcl
 	convert $(FAST_DIR)/final.png -colors 48 $@

@@ -28,7 +28,7 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/extraction.tcl flow/kit
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
         route-check vt-check equivalence scan-check cell-origins bank-lead bank-lead-fault \
-        timing-classes timer-correlation clock-slew clock-slew-fault handoff-timing FORCE
+        timing-classes timer-correlation clock-slew clock-slew-fault handoff-timing region-density FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -227,8 +227,13 @@ views-ports: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).l
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place.def IMAGE=$@ $(VIEWER) flow/picture.tcl
 
-# The picture of the README, cut to a few colours to stay small
-doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
+# The picture of the README, cut to a few colours to stay small. The
+# release run draws the pictures into PICTURES under the build folder and
+# compares them there with the committed ones.
+PICTURES ?= doc
+
+$(PICTURES)/layout.png: $(BUILD)/final.odb flow/picture.tcl
+	@mkdir -p $(PICTURES)
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final.def IMAGE=$(BUILD)/final.png ROUTED=1 \
 	    RESOLUTION=0.3 $(VIEWER) flow/picture.tcl
 	convert $(BUILD)/final.png -colors 48 $@
@@ -260,6 +265,14 @@ cell-origins: $(BUILD)/final.odb flow/cell_origins.tcl flow/cell_origins.py
 	python3 flow/cell_origins.py $(SYNTH_NETLIST) $(BUILD)/reports/cell_origins.tsv \
 	    > $(BUILD)/reports/cell_origins.txt
 	@cat $(BUILD)/reports/cell_origins.txt
+
+# Row density by floorplan region of a placed DEF, for the records
+region-density: flow/checks/region_density.tcl
+	@mkdir -p $(BUILD)/reports
+	@DEF=$(REGION_DEF) $(VIEWER) flow/checks/region_density.tcl > $(BUILD)/reports/region_density.log 2>&1 \
+	    || { tail -5 $(BUILD)/reports/region_density.log; exit 1; }
+	@sed -n '/^region /,$$p' $(BUILD)/reports/region_density.log | tee $(BUILD)/reports/region_density.txt
+	@grep -q '^all ' $(BUILD)/reports/region_density.txt || { echo "region-density: FAIL no table"; exit 1; }
 
 flow-check: $(BUILD)/place.odb
 	@DEF=$(BUILD)/place.def $(VIEWER) flow/checks/floorplan_check.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \

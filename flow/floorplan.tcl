@@ -150,13 +150,14 @@ foreach {west east} $stacks {
 }
 
 # The coefficient store faces west towards the lanes, with room east of it
-# for the report registers.
+# for the report registers unless coef_east_gap says otherwise.
 set inst   [lindex $coef 0]
 set master [$inst getMaster]
 set width  [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
+set east_gap [expr {[info exists coef_east_gap] ? $coef_east_gap : $east_strip}]
 place_macro -macro_name [$inst getName] -orientation R0 \
-    -location [list [snap [expr {$core_x1 - $east_strip - $width}] $macro_grid_x] \
+    -location [list [snap [expr {$core_x1 - $east_gap - $width}] $macro_grid_x] \
                     [snap [expr {$core_y0 + ($core_h - $height) / 2.0}] $macro_grid_y]]
 
 foreach inst [concat $cov $eig $coef] {
@@ -169,15 +170,21 @@ foreach inst [concat $cov $eig $coef] {
 
 # The registers that take the west stream are held to a strip along the
 # west edge, and those that drive the east stream to one along the east
-# edge. Other cells may share the strips.
-proc strip {name x0 x1 cells} {
+# edge. A strip runs the core's height unless its span is set, and the
+# placer keeps other cells out of it.
+proc strip {name x0 x1 span cells} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set core [$block getCoreArea]
+    set y0 [$core yMin]
+    set y1 [$core yMax]
+    if {[llength $span]} {
+        set y0 [expr {max($y0, round([lindex $span 0] * $dbu))}]
+        set y1 [expr {min($y1, round([lindex $span 1] * $dbu))}]
+    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [$core yMin] \
-        [expr {round($x1 * $dbu)}] [$core yMax]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] $y0 [expr {round($x1 * $dbu)}] $y1
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach cell $cells {
@@ -194,8 +201,10 @@ set west_registers [get_fanout -from [get_ports {est_data* est_carrier* est_kind
                         -endpoints_only -only_cells]
 set east_registers [get_fanin -to [get_ports {rpt_valid rpt_last rpt_data*}] \
                         -startpoints_only -only_cells]
-strip west_strip $core_x0 [expr {$core_x0 + $west_strip}] $west_registers
-strip east_strip [expr {$core_x1 - $east_strip}] $core_x1 $east_registers
+set west_span [expr {[info exists west_strip_span] ? $west_strip_span : {}}]
+set east_span [expr {[info exists east_strip_span] ? $east_strip_span : {}}]
+strip west_strip $core_x0 [expr {$core_x0 + $west_strip}] $west_span $west_registers
+strip east_strip [expr {$core_x1 - $east_strip}] $core_x1 $east_span $east_registers
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -76,10 +76,12 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 # ----------------------------------------------------------------------------
 
 # VDD pads lie on a square pitch from half a pitch inside the die, VSS pads
-# half a pitch further in both directions. With bump_centred set, the
-# pattern of both rails is centred on the die instead, so that the pads
-# follow a die of any size. Each pad feeds the M9 straps of its net that run
-# under it, at points one step apart along each strap.
+# half a pitch further in both directions. With bump_centred set, the rows
+# of each rail are centred on the die's height and the VDD columns on its
+# width, with the VSS columns half a pitch east of them, so that each rail
+# is fed as near one edge as the opposite one on a die of any size. Each
+# pad feeds the M9 straps of its net that run under it, at points one step
+# apart along each strap.
 proc strap_centres {net layer} {
     set dbu [[ord::get_db_block] getDefUnits]
     set centres {}
@@ -93,30 +95,36 @@ proc strap_centres {net layer} {
     return [lsort -real -unique $centres]
 }
 
+proc centred {length} {
+    set count [expr {floor(($length - $::bump_size) / $::bump_pitch)}]
+    return [expr {($length - $count * $::bump_pitch) / 2}]
+}
+
 set die [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
 set half_pitch [expr {$bump_pitch / 2}]
-set origin_x $half_pitch
-set origin_y $half_pitch
+set starts [dict create VDD [list $half_pitch $half_pitch] VSS [list $bump_pitch $bump_pitch]]
 if {[info exists bump_centred] && $bump_centred} {
-    set columns [expr {floor(($die_width - $bump_size) / $half_pitch)}]
-    set rows    [expr {floor(($die_height - $bump_size) / $half_pitch)}]
-    set origin_x [expr {($die_width - $columns * $half_pitch) / 2}]
-    set origin_y [expr {($die_height - $rows * $half_pitch) / 2}]
+    set column [centred $die_width]
+    set row    [centred $die_height]
+    set starts [dict create VDD [list $column $row] VSS [list [expr {$column + $half_pitch}] $row]]
 }
 
 set sources [open $build/reports/power_sources.toml w]
-foreach net {VDD VSS} offset [list 0 $half_pitch] volts [list $supply_voltage 0] {
+foreach net {VDD VSS} volts [list $supply_voltage 0] {
+    lassign [dict get $starts $net] start_x start_y
     set vsrc [open $build/reports/$net.vsrc w]
     set straps [strap_centres $net M9]
     set points {}
     set fed {}
+    set rows {}
     set pads 0
-    for {set y [expr {$origin_y + $offset}]} {$y + $bump_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-        for {set x [expr {$origin_x + $offset}]} {$x + $bump_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $start_y} {$y + $bump_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+        for {set x $start_x} {$x + $bump_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
             incr pads
+            lappend rows $y
             foreach strap $straps {
                 if {abs($strap - $x) > $bump_size / 2} {
                     continue
@@ -133,6 +141,11 @@ foreach net {VDD VSS} offset [list 0 $half_pitch] volts [list $supply_voltage 0]
     }
     close $vsrc
     puts "pdn: $pads $net pads, [llength $points] feed points"
+    if {[llength $rows]} {
+        set rows [lsort -real -unique $rows]
+        puts [format "pdn: %s pad rows from y = %.2f to %.2f um, %.2f um from the south edge and %.2f um from the north" \
+            $net [lindex $rows 0] [lindex $rows end] [lindex $rows 0] [expr {$die_height - [lindex $rows end]}]]
+    }
     if {[llength $fed]} {
         set fed [lsort -real -unique $fed]
         puts [format "pdn: %s fed on M9 straps from x = %.2f to %.2f um, %.2f um from the west edge and %.2f um from the east" \

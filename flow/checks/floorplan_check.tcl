@@ -48,10 +48,13 @@ foreach inst [$block getInsts] {
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# A die sized from the netlist is filled at least to the utilization that
+# sized it. A die fixed by a reference names its own floor.
 set utilization_now [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-if {$utilization_now < $utilization - 0.01 || $utilization_now > $placed_util_max} {
+set floor [expr {[info exists placed_util_min] ? $placed_util_min : $utilization - 0.01}]
+if {$utilization_now < $floor || $utilization_now > $placed_util_max} {
     fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization_now}] \
-        [expr {100 * $utilization}] [expr {100 * $placed_util_max}]]
+        [expr {100 * $floor}] [expr {100 * $placed_util_max}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -197,6 +200,43 @@ foreach bterm [$block getBTerms] {
                 fail "pin $name on [[$shape getTechLayer] getName], not on $layer of the $edge edge"
             }
         }
+    }
+}
+
+# With a pin table, every pin stands where the table puts it, on its layer,
+# so that the edges, the order and the tracks are those of the reference.
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    set table [open $::env(PIN_TABLE) r]
+    set listed 0
+    while {[gets $table line] >= 0} {
+        if {[string match #* $line] || [string match "pin\t*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 8} {
+            fail "unparsed line in $::env(PIN_TABLE): $line"
+            continue
+        }
+        lassign $fields name edge layer direction x y
+        incr listed
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fail "pin $name of the pin table is not in the layout"
+            continue
+        }
+        set box [$bterm getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($centre_x - round($x * $dbu)) > 1 || abs($centre_y - round($y * $dbu)) > 1} {
+            fail [format "pin %s at (%.3f, %.3f), not at (%s, %s) as the pin table puts it" \
+                $name [um $centre_x] [um $centre_y] $x $y]
+        }
+    }
+    close $table
+    set signals [llength [lsearch -all -inline -not [lmap bterm [$block getBTerms] {
+        [$bterm getNet] getSigType}] {[PG]*}]]
+    if {$listed != $signals} {
+        fail "pin table lists $listed pins, the layout has $signals"
     }
 }
 
