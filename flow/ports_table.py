@@ -70,14 +70,20 @@ def spread(values):
     return f"{min(values):+.1f} to {max(values):+.1f} ps"
 
 
+# With --reference, sign-off's figure of a port is that of the port's worst
+# path in the database, where sign-off lists that path, and the spread of
+# the database less sign-off is given too.
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: ports_table.py VIEWS_FOLDER")
+    if len(sys.argv) not in (2, 3) or sys.argv[2:] not in ([], ["--reference"]):
+        sys.exit("usage: ports_table.py VIEWS_FOLDER [--reference]")
     folder = sys.argv[1]
-    rule = " ".join("=" * width for width in (21, 8, 9, 9, 10, 18, 18))
+    reference = sys.argv[2:] == ["--reference"]
+    widths = (21, 8, 9, 9, 10, 18, 18) + ((18,) if reference else ())
+    rule = " ".join("=" * width for width in widths)
     print(rule)
     print(f"{'Ports':21} {'Check':8} {'Listed':9} {'Model':9} {'Sign-off':10} "
-          f"{'Model - sign-off':18} Model - database")
+          f"{'Model - sign-off':18} " + (f"{'Model - database':18} Database - sign-off" if reference
+                                         else "Model - database"))
     print(rule)
     for check, corner in (("setup", "SS"), ("hold", "FF")):
         rows = read(f"{folder}/ports_{corner.lower()}/compare.tsv")
@@ -96,9 +102,15 @@ def main():
             worst_signoff = min((slack for slack in signoff if slack is not None), default=None)
             against_signoff = [m - s for m, s in zip(model, signoff) if m is not None and s is not None]
             against_database = [m - d for m, d in zip(model, database) if m is not None and d is not None]
-            print(f"{name:21} {check + ' ' + corner:8} {count:9} {f'{worst_model:.1f} ps':9} "
-                  f"{'none' if worst_signoff is None else f'{worst_signoff:.1f} ps':10} "
-                  f"{spread(against_signoff):18} {spread(against_database)}".rstrip())
+            line = (f"{name:21} {check + ' ' + corner:8} {count:9} {f'{worst_model:.1f} ps':9} "
+                    f"{'none' if worst_signoff is None else f'{worst_signoff:.1f} ps':10} "
+                    f"{spread(against_signoff):18} ")
+            if reference:
+                database_signoff = [d - s for d, s in zip(database, signoff) if d is not None and s is not None]
+                line += f"{spread(against_database):18} {spread(database_signoff)}"
+            else:
+                line += spread(against_database)
+            print(line.rstrip())
     print(rule)
 
 

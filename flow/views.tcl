@@ -34,7 +34,10 @@ proc stamp {file open close purpose {copied 1}} {
 
 # The functional SDC view, with each port delay that counts from a register's
 # clock arrival moved to the clock port by the mean arrival that sign-off
-# measured. A timing model holds its derates already, so they can be left out.
+# measured, and the model timed without derates. The comparisons of releases
+# 1.0 to 3.0 were made so. Sign-off counts the delays from its reference
+# pin's late or early arrival, and a model's delay arcs carry no derates,
+# so VIEW_REFERENCE=signoff times them as sign-off does (run record R24).
 proc shifted_constraints {file derates} {
     set arrival [dict create core_clk $::env(CORE_ARRIVAL) axi_clk $::env(AXI_ARRIVAL)]
     set channel [open $::env(VIEW_SDC) r]
@@ -56,6 +59,102 @@ proc shifted_constraints {file derates} {
     puts $channel [join $constraints \n]
     close $channel
     read_sdc $file
+}
+
+set reference [expr {[info exists ::env(VIEW_REFERENCE)] && $::env(VIEW_REFERENCE) eq "signoff"}]
+
+# The functional SDC view, a line for each command
+proc view_lines {} {
+    set channel [open $::env(VIEW_SDC) r]
+    set lines [split [regsub -all {\\\n\s*} [read $channel] { }] \n]
+    close $channel
+    return $lines
+}
+
+# A port delay that counts from a reference pin, moved to the clock port by
+# that pin's arrival in sign-off's session at this corner: late for -max and
+# early for -min, for inputs and outputs alike. Other lines come back as
+# they are.
+proc moved_delay {line arrivals} {
+    if {![regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{(\w+)\}\](.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} \
+              $line -> direction value clock middle rest]} {
+        return $line
+    }
+    if {![regexp -- {-(max|min)} $middle -> side]} {
+        error "views: $line gives neither -max nor -min"
+    }
+    set shift [dict get $arrivals $clock $side]
+    set value [expr {$direction eq "input" ? $value + $shift : $value - $shift}]
+    return "set_${direction}_delay $value -clock \[get_clocks {$clock}\]$middle$rest"
+}
+
+proc write_lines {file lines} {
+    set channel [open $file w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
+# Sign-off's reference pin of each clock at this corner
+proc signoff_references {} {
+    set facts [open $::env(SIGNOFF_FACTS) r]
+    set pins {}
+    while {[gets $facts line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "reference"} {
+            dict set pins [lindex $fields 1] [lindex $fields 2]
+        }
+    }
+    close $facts
+    foreach clock {core_clk axi_clk} {
+        if {![dict exists $pins $clock]} {
+            error "views: no reference pin of $clock in $::env(SIGNOFF_FACTS)"
+        }
+    }
+    return $pins
+}
+
+# Sign-off's slack of each path that it lists, in ps: {startpoint endpoint side}
+proc signoff_paths {} {
+    set facts [open $::env(SIGNOFF_FACTS) r]
+    set paths {}
+    while {[gets $facts line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "slack"} {
+            lassign $fields - side check on_port slack endpoint startpoint
+            dict set paths [list $startpoint $endpoint $side] [expr {$slack * 1000}]
+        }
+    }
+    close $facts
+    if {![dict size $paths]} {
+        error "views: no slack in $::env(SIGNOFF_FACTS)"
+    }
+    return $paths
+}
+
+# Worst setup and hold slack of each port in ps, with the far end of that
+# path: the endpoint of an input, the startpoint of an output
+proc port_paths {file} {
+    set channel [open $file w]
+    foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+        if {$port in {core_clk axi_clk} || [get_property [get_ports $port] direction] ni {input output}} {
+            continue
+        }
+        set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+        set row [list $port]
+        foreach side {max min} {
+            set paths [find_timing_paths -path_delay $side [expr {$input ? "-from" : "-to"}] [get_ports $port] \
+                           -group_path_count 1]
+            if {![llength $paths]} {
+                lappend row - -
+                continue
+            }
+            set path [lindex $paths 0]
+            set end [get_property $path [expr {$input ? "endpoint" : "startpoint"}]]
+            lappend row [format %.1f [get_property $path slack]] [get_full_name $end]
+        }
+        puts $channel [join $row \t]
+    }
+    close $channel
 }
 
 # Worst setup and hold slack of each port in ps, inputs as startpoints and
@@ -119,7 +218,26 @@ if {$view eq "ports"} {
     read_verilog $wrapper
     link_design ${design_top}_wrapper
 
-    shifted_constraints $folder/model.sdc 0
+    if {$reference} {
+        # The chip puts its derates on the model's delay arcs, which the
+        # layout tool writes without them. Its checks carry them already.
+        set arrivals {}
+        dict for {clock values} [read_table $folder/references.tsv] {
+            lassign $values pin early late
+            dict set arrivals $clock max $late
+            dict set arrivals $clock min $early
+        }
+        set lines {}
+        foreach line [view_lines] {
+            if {![regexp {^set_timing_derate .*get_lib_cells} $line]} {
+                lappend lines [moved_delay $line $arrivals]
+            }
+        }
+        write_lines $folder/model.sdc $lines
+        read_sdc $folder/model.sdc
+    } else {
+        shifted_constraints $folder/model.sdc 0
+    }
     port_slacks $folder/model.tsv
     set model    [read_table $folder/model.tsv]
     set flat     [read_table $folder/database.tsv]
@@ -145,11 +263,25 @@ if {$view eq "ports"} {
         error "views: no slack in $::env(SIGNOFF_FACTS)"
     }
 
+    # With VIEW_REFERENCE=signoff, sign-off's slack is taken on the same path
+    # as the database's worst path of the port, where sign-off lists it, since
+    # sign-off lists one path for each endpoint, from its worst startpoint.
+    if {$reference} {
+        set listed [signoff_paths]
+    }
     set channel [open $folder/compare.tsv w]
     puts $channel [join {port direction setup_model setup_database setup_signoff hold_model hold_database hold_signoff} \t]
     dict for {port slacks} $model {
-        set row [list $port [get_property [get_ports $port] direction]]
+        set direction [get_property [get_ports $port] direction]
+        set row [list $port $direction]
         foreach side {max min} column {0 1} {
+            if {$reference} {
+                lassign [lrange [dict get $flat $port] [expr {2 * $column}] [expr {2 * $column + 1}]] database end
+                lappend row [lindex $slacks $column] $database
+                set key [expr {$direction eq "input" ? [list $port $end $side] : [list $end $port $side]}]
+                lappend row [expr {[dict exists $listed $key] ? [format %.1f [dict get $listed $key]] : "-"}]
+                continue
+            }
             lappend row [lindex $slacks $column] [lindex [dict get $flat $port] $column]
             set key [list $port $side]
             lappend row [expr {[dict exists $signoff $key] ? [format %.1f [dict get $signoff $key]] : "-"}]
@@ -206,9 +338,41 @@ switch $view {
         set folder $views/ports_$corner
         file mkdir $folder
         read_spef $build/$database.spef
-        shifted_constraints $folder/database.sdc 1
-        read_spef $build/$database.spef
-        port_slacks $folder/database.tsv
+        if {$reference} {
+            # Clocks first, so that the arrival at sign-off's reference pins
+            # can be read before the port delays are moved by it
+            set clocks {}
+            set delays {}
+            foreach line [view_lines] {
+                if {[string match {*-reference_pin*} $line]} {
+                    lappend delays $line
+                } else {
+                    lappend clocks $line
+                }
+            }
+            write_lines $folder/clocks.sdc $clocks
+            read_sdc $folder/clocks.sdc
+            set arrivals {}
+            set channel [open $folder/references.tsv w]
+            dict for {clock pin} [signoff_references] {
+                with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+                if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                    error "views: no rising $clock arrival at $pin"
+                }
+                dict set arrivals $clock max $late
+                dict set arrivals $clock min $early
+                puts $channel [join [list $clock $pin $early $late] \t]
+            }
+            close $channel
+            write_lines $folder/database.sdc [lmap line $delays { moved_delay $line $arrivals }]
+            read_sdc $folder/database.sdc
+            read_spef $build/$database.spef
+            port_paths $folder/database.tsv
+        } else {
+            shifted_constraints $folder/database.sdc 1
+            read_spef $build/$database.spef
+            port_slacks $folder/database.tsv
+        }
 
         set report [open $folder/crossings.txt w]
         foreach {from to} {axi_clk core_clk core_clk axi_clk} {
