@@ -34,8 +34,8 @@ TEST_STEPS := model units xcheck function route flow-check route-check scan-chec
 GATED_TEST_STEPS := gated-units gated-bench-identity gated-bench-identity-fault gated-function \
                     gated-route gated-flow-check gated-bank-lead gated-route-check gated-equivalence gated-early
 FAST_TEST_STEPS := fast-bench-identity fast-bench fast-route fast-route-check fast-equivalence fast-early
-COMPACT_TEST_STEPS := compact-bench compact-sources-check compact-sources-fault compact-route compact-placed-check \
-                      compact-route-check compact-equivalence compact-early
+COMPACT_TEST_STEPS := compact-bench compact-pins-check compact-pins-fault compact-sources-check compact-sources-fault \
+                      compact-route compact-placed-check compact-route-check compact-equivalence compact-early
 TEST_LOGS := $(BUILD)/test
 TEST_LANES := releases_1 release_2_0 release_3_0 release_4_0
 

@@ -189,9 +189,10 @@ COMPACT_RECOVERED_CONFIG := signoff/csi_engine_compact_recovered.toml
 COMPACT_CONFIGS          := $(COMPACT_CONFIG) $(COMPACT_RECOVERED_CONFIG)
 COMPACT_NETLIST          ?= $(COMPACT_DIR)/route.v
 
-COMPACT_CHECKS := compact-sources-check compact-sources-fault compact-flow-check compact-route-check \
+COMPACT_CHECKS := compact-pins-check compact-pins-fault compact-sources-check compact-sources-fault \
+                  compact-flow-check compact-route-check \
                   compact-vt-check compact-scan-check compact-equivalence compact-bank-lead compact-clock-slew \
-                  compact-handoff-timing
+                  compact-handoff-timing compact-port-correlation
 
 .PHONY: compact-placed-check compact-flow-check compact-route-check compact-vt-check compact-scan-check \
         compact-equivalence compact-bank-lead compact-clock-slew compact-handoff-timing compact-bench \
@@ -236,6 +237,26 @@ compact-clock-slew: $(COMPACT_INPUTS)
 compact-handoff-timing: $(COMPACT_INPUTS)
 	$(COMPACT_FLOW) recover
 	$(COMPACT_FLOW) handoff-timing HANDOFF_DATABASE=recovered
+
+# The flow's port timing of the hand-off and its models against sign-off's
+# timing of the same layout, from a run of sign-off's slack checks that the
+# target makes itself
+COMPACT_PORT_SIGNOFF := $(SO_OUT)/compact-port-slack
+
+.PHONY: compact-port-slack compact-port-correlation compact-port-models
+
+compact-port-slack: $(COMPACT_INPUTS)
+	$(COMPACT_FLOW) recover
+	signoff run $(COMPACT_RECOVERED_CONFIG) -D build=$(BUILD) --only slack --out $(COMPACT_PORT_SIGNOFF) \
+	    > $(COMPACT_DIR)/logs/port_slack.log 2>&1 || { tail -5 $(COMPACT_DIR)/logs/port_slack.log; exit 1; }
+	@tail -1 $(COMPACT_DIR)/logs/port_slack.log
+
+compact-port-correlation: compact-port-slack
+	$(COMPACT_FLOW) port-correlation port-correlation-fault PORT_DATABASE=recovered PORT_SIGNOFF=$(COMPACT_PORT_SIGNOFF)
+
+compact-port-models: compact-port-slack
+	$(COMPACT_FLOW) views
+	$(COMPACT_FLOW) port-models PORT_SIGNOFF=$(COMPACT_PORT_SIGNOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off groups

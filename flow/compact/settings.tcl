@@ -27,6 +27,16 @@ set east_strip_span   {100.0 132.3}
 set coef_east_gap     1.5
 
 # ----------------------------------------------------------------------------
+# Timing sessions
+# ----------------------------------------------------------------------------
+
+# Port budgets read as sign-off reads them once the tree is built: each
+# reference pin chosen on the wired tree, and each output counted from the
+# reference's late arrival for setup and its early arrival for hold, with no
+# common-path credit (run record R24)
+set port_timing       signoff
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
