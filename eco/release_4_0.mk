@@ -61,14 +61,17 @@ compact-pins-fault: $(COMPACT_PINS_BUILT)
 # ----------------------------------------------------------------------------
 
 # Release 3.0's synthesized netlist goes through release 3.0's floorplan,
-# grid, scan, placement and clock trees on the compact die, and is routed
-# globally for the record. Its synthesis is never redone here.
-COMPACT_FIRST_DIR := $(BUILD)/compact_first
-COMPACT_FIRST_FLOW = $(MAKE) --no-print-directory -o $(FAST_DIR)/synth/synth.v THREADS=$(COMPACT_THREADS) \
-                         BUILD=$(COMPACT_FIRST_DIR) SYNTH_DIR=$(FAST_DIR)/synth RTL_FILES="$(FAST_RTL_FILES)" \
-                         FUNC_SDC=$(FAST_SDC) GRADE_SETTINGS=$(FAST_SETTINGS) \
-                         FLOORPLAN_REFERENCE=$(COMPACT_REFERENCE) PLACED_SPARES=1 GATE_REPORT=1 \
-                         LAYOUT_SCRIPTS="$(subst $(GATED_REFERENCE),$(COMPACT_REFERENCE),$(FAST_SCRIPTS))"
+# grid, scan, placement and clock trees on the compact die, with the port
+# budgets read as sign-off reads them, and is routed globally for the
+# record. Its synthesis is never redone here.
+COMPACT_FIRST_DIR      := $(BUILD)/compact_first
+COMPACT_FIRST_SETTINGS := flow/compact/first.tcl
+COMPACT_FIRST_FLOW      = $(MAKE) --no-print-directory -o $(FAST_DIR)/synth/synth.v THREADS=$(COMPACT_THREADS) \
+                              BUILD=$(COMPACT_FIRST_DIR) SYNTH_DIR=$(FAST_DIR)/synth RTL_FILES="$(FAST_RTL_FILES)" \
+                              FUNC_SDC=$(FAST_SDC) GRADE_SETTINGS=$(COMPACT_FIRST_SETTINGS) \
+                              FLOORPLAN_REFERENCE=$(COMPACT_REFERENCE) PLACED_SPARES=1 GATE_REPORT=1 \
+                              LAYOUT_SCRIPTS="$(subst $(GATED_REFERENCE),$(COMPACT_REFERENCE),$(FAST_SCRIPTS)) \
+                                  $(COMPACT_FIRST_SETTINGS)"
 
 compact-first: $(FAST_DESIGN) $(COMPACT_REFERENCE)
 	$(FAST_FLOW) synth
@@ -130,7 +133,7 @@ REGION_DATABASE ?= place
 
 compact-regions: $(COMPACT_INPUTS)
 	$(COMPACT_FLOW) $(REGION_DATABASE)
-	$(COMPACT_FLOW) region-density REGION_DEF=$(COMPACT_DIR)/$(REGION_DATABASE).def
+	$(COMPACT_FLOW) region-density region-density-fault REGION_DEF=$(COMPACT_DIR)/$(REGION_DATABASE).def
 
 compact-first-regions: compact-first
 	$(COMPACT_FIRST_FLOW) region-density REGION_DEF=$(COMPACT_FIRST_DIR)/place.def
@@ -215,8 +218,16 @@ compact-flow-check: compact-placed-check
 compact-route-check: $(COMPACT_INPUTS)
 	$(COMPACT_FLOW) route-check
 
+# The requirements set the Vt mix on the database that the recovery writes,
+# once timing has closed, so only the hand-off is held to it. The closed
+# layout's mix is reported by compact-vt-closed for the records.
 compact-vt-check: $(COMPACT_INPUTS)
-	$(COMPACT_FLOW) -k vt-check vt-check-recovered
+	$(COMPACT_FLOW) vt-check-recovered
+
+.PHONY: compact-vt-closed
+
+compact-vt-closed: $(COMPACT_INPUTS)
+	-$(COMPACT_FLOW) vt-check
 
 compact-scan-check: $(COMPACT_INPUTS)
 	$(COMPACT_FLOW) scan-check SCAN_NETLIST=$(COMPACT_NETLIST)

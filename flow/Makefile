@@ -28,7 +28,7 @@ LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/extraction.tcl flow/kit
 
 .PHONY: synth floorplan pdn scan place cts route finish gds views picture flow-check \
         route-check vt-check equivalence scan-check cell-origins bank-lead bank-lead-fault \
-        timing-classes timer-correlation clock-slew clock-slew-fault handoff-timing region-density FORCE
+        timing-classes timer-correlation clock-slew clock-slew-fault handoff-timing region-density region-density-fault FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -273,6 +273,16 @@ region-density: flow/checks/region_density.tcl
 	    || { tail -5 $(BUILD)/reports/region_density.log; exit 1; }
 	@sed -n '/^region /,$$p' $(BUILD)/reports/region_density.log | tee $(BUILD)/reports/region_density.txt
 	@grep -q '^all ' $(BUILD)/reports/region_density.txt || { echo "region-density: FAIL no table"; exit 1; }
+
+# One region's cells left out, and the totals check must fail
+region-density-fault: flow/checks/region_density.tcl
+	@REGION_DROP=lane_array DEF=$(REGION_DEF) $(VIEWER) flow/checks/region_density.tcl \
+	    > $(BUILD)/reports/region_density_fault.log 2>&1; result=$$?; \
+	grep '^FAIL' $(BUILD)/reports/region_density_fault.log; \
+	if [ $$result -eq 0 ]; then echo "region-density-fault: FAIL, the totals check passed a dropped region"; exit 1; fi; \
+	grep -q '^FAIL region density: regions hold' $(BUILD)/reports/region_density_fault.log \
+	    || { echo "region-density-fault: FAIL, the check failed, but not on the totals"; exit 1; }; \
+	echo "region-density-fault: the check fails on a region left out, as it must"
 
 flow-check: $(BUILD)/place.odb
 	@DEF=$(BUILD)/place.def $(VIEWER) flow/checks/floorplan_check.tcl > $(BUILD)/reports/floorplan_check.txt 2>&1; \

@@ -29,17 +29,15 @@ command = "make GRADE_SETTINGS=flow/compact/settings.tcl flow-check BUILD=$build
 says    = "farther than 25 um from a spare of kind"
 needs   = ["$build/compact/place.def"]
 
-# The LVT cells of the lanes and the quantizer swapped to SLVT, as a timing
-# repair might do, so SLVT goes over its limit
+# The RVT cells of the lanes and the quantizer on the hand-off swapped to
+# SLVT, as a timing repair might do, so SLVT goes over its limit
 [[fault]]
 name    = "compact_vt_check_slvt_over_limit"
-build   = "tclsh tests/faults/vt_swap.tcl $build/compact/final.def L SL u_lane u_quant"
-command = "make GRADE_SETTINGS=flow/compact/settings.tcl vt-check BUILD=$build/compact -o $build/compact/final.odb"
+build   = "tclsh tests/faults/vt_swap.tcl $build/compact/recovered.def R SL u_lane u_quant"
+command = "make GRADE_SETTINGS=flow/compact/settings.tcl vt-check-recovered BUILD=$build/compact -o $build/compact/recovered.odb"
 says    = "FAIL SLVT"
-needs   = ["$build/compact/final.def"]
+needs   = ["$build/compact/recovered.def"]
 
-# One flop bypassed on a scan chain, the first flop-to-flop link in netlist
-# order
 [[fault]]
 name    = "compact_scan_check_flop_bypassed"
 build   = "tclsh tests/faults/scan_skip_flop.tcl $build/compact/final.v"

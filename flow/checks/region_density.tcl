@@ -161,7 +161,10 @@ foreach row [$block getRows] {
 # Cells by region and by unit
 # ----------------------------------------------------------------------------
 
+# REGION_DROP leaves one region's cells out, to see the totals check fail
+set dropped [expr {[info exists ::env(REGION_DROP)] ? $::env(REGION_DROP) : ""}]
 set units {}
+set placed 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match FILLER* [$master getName]]} {
@@ -171,7 +174,11 @@ foreach inst [$block getInsts] {
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set placed [expr {$placed + $cell}]
     set name [region_of $x $y]
+    if {$name eq $dropped} {
+        continue
+    }
     dict set area $name [expr {[dict get $area $name] + $cell}]
     if {[$master isSequential]} {
         dict incr registers $name
@@ -193,6 +200,17 @@ dict for {name box} $regions {
         [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}] [dict get $registers $name]]
 }
 puts [format "%-18s %9.1f %9.1f %7.1f%%" all $total_free $total_cells [expr {100.0 * $total_cells / $total_free}]]
+
+# The regions must hold every placed cell and every row of the core
+set rows_total 0.0
+foreach row [$block getRows] {
+    set rows_total [expr {$rows_total + [um [[$row getBBox] dx]] * [um [[$row getBBox] dy]]}]
+}
+if {abs($total_cells - $placed) > 0.01 || abs($total_free - $rows_total) > 0.01} {
+    puts [format "FAIL region density: regions hold %.1f of %.1f um2 of cells and %.1f of %.1f um2 of rows" \
+        $total_cells $placed $total_free $rows_total]
+    exit 1
+}
 
 puts ""
 puts [format "%-12s %9s  %s" unit cells_um2 "share by region"]
