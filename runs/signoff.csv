@@ -14,6 +14,36 @@ csi_engine,setup_slack_ns,0.013257
 csi_engine,synth_cells,80041
 csi_engine,timed_endpoints,61877
 csi_engine,wire_length_um,509704
+csi_engine_compact,bench_report_cycles,3000
+csi_engine_compact,cell_area_um2,13435.7
+csi_engine_compact,core_area_um2,34720.8
+csi_engine_compact,die_area_um2,35580.4
+csi_engine_compact,die_aspect,2
+csi_engine_compact,excepted_endpoints,16
+csi_engine_compact,exceptions,9
+csi_engine_compact,hold_slack_ns,0.008108
+csi_engine_compact,max_delays_ns,1.878
+csi_engine_compact,period_ns,0.626001
+csi_engine_compact,power_mw,95.6237
+csi_engine_compact,setup_slack_ns,0.012097
+csi_engine_compact,synth_cells,76497
+csi_engine_compact,timed_endpoints,62093
+csi_engine_compact,wire_length_um,545831
+csi_engine_compact_recovered,bench_report_cycles,3000
+csi_engine_compact_recovered,cell_area_um2,13435.7
+csi_engine_compact_recovered,core_area_um2,34720.8
+csi_engine_compact_recovered,die_area_um2,35580.4
+csi_engine_compact_recovered,die_aspect,2
+csi_engine_compact_recovered,excepted_endpoints,16
+csi_engine_compact_recovered,exceptions,9
+csi_engine_compact_recovered,hold_slack_ns,0.008108
+csi_engine_compact_recovered,max_delays_ns,1.878
+csi_engine_compact_recovered,period_ns,0.626001
+csi_engine_compact_recovered,power_mw,94.7972
+csi_engine_compact_recovered,setup_slack_ns,0.008341
+csi_engine_compact_recovered,synth_cells,76497
+csi_engine_compact_recovered,timed_endpoints,62093
+csi_engine_compact_recovered,wire_length_um,545831
 csi_engine_eco,bench_report_cycles,3000
 csi_engine_eco,cell_area_um2,13480.5
 csi_engine_eco,core_area_um2,39423.7
