@@ -351,3 +351,99 @@ F3   The faster clock exists nowhere that the     high     grade constraints (``
                                                            power
 ==== ============================================ ======== ============================================ ========================================
 
+
+7. Release 4.0
+==============
+
+Release 4.0 is release 3.0 on the compact outline of 266.76 x 133.38 um
+(specification, section 7.1). The plan came with four findings of its
+review, given in the following table with their fixes and the tests or
+runs that cover them.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+G1   The power-grid stage places a pad only       high     the pads of each rail centred on the die     sign-off's ir check on both compact
+     where it fits, so on 266.76 um the VDD                (``bump_centred``), 21 VDD and 18 VSS pads   configurations; ``make
+     column at x = 260 um drops out (18 VDD                fed near both short edges; the feed points   compact-sources-check`` compares the
+     pads, 108 feed points, the last fed VDD               in ``signoff/csi_engine_compact.sources.toml``  committed file with the stage's report,
+     strap 46.7 um from the east edge), while              written by ``make compact-sources`` from     and its fault moves one point (CI and
+     sign-off would read the 132 points of the             the compact grid stage; the other            release checks); pads, feed points and
+     larger outline from the included setup                configurations read theirs from              drop of the first record (R25) and the
+     file                                                  ``signoff/csi_engine.sources.toml``          designed floorplan (R26)
+G2   The locked area band admits one die, which   high     the die fixed in the compact build's make    die_area_um2 and die_aspect goals of
+     the sizing rule gives only for 11,136.7 to            include and the pins in a committed table    both compact configurations;
+     11,334.2 um2 of cells, so a netlist that              (``flow/compact/pins.tsv``), from which the  ``make compact-pins-check`` and its
+     loses about 55 flops sizes a 265.68 x                 reference DEF is written; no netlist or      fault; the floorplan check against the
+     132.84 um die; the plan's 71% figure was              release 1.0 rebuild moves them; the core at  pin table, with the pin swap fault of
+     wrong (it gives a 130.14 um core)                     71% is 130.14 um, above the 130 um           csi_engine_compact
+                                                           threshold, and 72% falls below it
+G3   The hand-off's cells, taps and banks fill    medium   the first record reports placed utilization  the first record (R25); the designed
+     75.8% of the compact core, over the 75%               and row density by region; the compact       floorplan's regions (R26); the floorplan
+     ceiling, and about 70.6% of the rows left             settings set the ceiling to 80% and a        check on the placed DEF in CI
+     after the keep-outs, over the placer's                floor of 60% with their reasons, and keep    (``make compact-placed-check``) and on
+     target density of 0.70                                the target density at 0.70, which the        the hand-off (``make
+                                                           designed floorplan's free rows make          compact-flow-check``)
+                                                           feasible (least feasible 0.659)
+G4   Sign-off lists one path per endpoint from    medium   the bound is judged on every path that       ``make compact-port-correlation``, its
+     its worst startpoint (6 of 65 AXI inputs              sign-off lists from or to a port, on the     table by port and its fault (R24, R27)
+     for setup at SS), so a wide input that it             same startpoint and endpoint, and a port
+     does not list could read 15 ps favourably             that sign-off does not list is named as not
+     in the flow while its group passes                    judged, with the flow's figure
+==== ============================================ ======== ============================================ ========================================
+
+The floorplan of the compact outline and section 7.1 of the specification
+were then read against the requirements by a reviewer who had no part in
+them, after two trial placements that chose the target density and before
+the placement of the release. The review worked the regions' cell area
+against their rows, the channels' registers against their rows, the
+broadcast reach, the pins of each edge, the stacks against the core height
+and the drop of the same strap pitches, and stopped at the nine findings
+of the next table.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix or answer                                Covered by
+==== ============================================ ======== ============================================ ========================================
+H1   No script places the units that the plan     high     the units stay with the timing-driven        the unit table of ``make
+     names: in the trial the broadcast root sat            placer inside the floorplan's stacks,        compact-regions`` (R26); the routed
+     in channel 0 and channel 1, the 128 read              channels and strips, and section 7.1 now     timing by class and sign-off's slack
+     registers of ``u_eig[2]`` in channel 0, 41            gives the arrangement that it makes,         on both compact configurations
+     to 46 um from its pins, and ``u_pack`` 55 um          measured by unit; the cost (a 124 um
+     west of the coefficient store, while                  broadcast reach, 24% of the period) is
+     sections 7 and 7.1 said otherwise                     listed as a weakness
+H2   The port strips keep other cells out and     medium   each strip spans its pins and 8 um on        region densities of the designed
+     ran the core's height, reserving 1,529 um2            either side, the east strip is 5 um wide     floorplan (R26): the strips hold 30%
+     of rows for 139 um2 of cells                          and the coefficient store stands against     and 17% of their rows, and the least
+                                                           the east keep-out below it                   feasible density falls from 0.702 to
+                                                                                                        0.659
+H3   The trial was built from an earlier pin      medium   the build reran from the committed pin       ``make compact-route-check`` (0 router
+     reference, with six scan pins off the M5              table, whose places lie on the tracks; the   violations); the floorplan check against
+     tracks (six router violations), and two               records give only reports of the databases   the pin table
+     reports predated their DEFs                           that they name
+H4   The region report missed area north and      medium   regions taken in order from the rows, which  ``make region-density`` fails unless
+     south of the store, counted the channels'             are cut at the keep-outs, with a north band  its regions hold every cell and row of
+     rows twice, drew channel 2 the core's                 and a remainder; channels span the stacks    the core, and ``make
+     height and had no north band                          that face them                               region-density-fault`` leaves a region
+                                                                                                        out and must fail
+H5   Section 7.1 gave a target density that the   low      the designed floorplan's least feasible      the placement log of R26 (GPL-1004);
+     placer overrode (0.71) and channels of 12             density is 0.659, so 0.70 stands as set;     section 7.1
+     um that come out 12.22, 11.79 and 11.79 um            section 7.1 gives the channels as they are
+                                                           snapped
+H6   The floorplan check's floor of 69%           low      a fixed die names its own floor, 60%, and    ``make compact-flow-check``
+     follows one netlist, so an 8-lane netlist             the 80% ceiling is given its basis (76% at
+     (about 68%) would fail on the fixed die               hand-off, 4 points for repairs)
+H7   The floorplan check tested neither the       low      with a pin table the check holds every pin   the pin swap fault of csi_engine_compact
+     track grid nor the order of the pins, and             to its place in the table; the AXI pins      (``compact_flow_check_pins_out_of_order``)
+     two AXI pins lay 0.44 and 0.34 um west of             scale into their window from 8 um east of
+     their window                                          the middle, and the clocks keep their
+                                                           distance from it
+H8   The reference was remade from release        low      the pin table is committed with its          ``make compact-pins-check`` and
+     1.0's floorplan DEF, a build product that             generator, and a check remakes it and        ``make compact-pins-fault``
+     a change to the release 1.0 stage moves               compares
+H9   Centring both rails together left VDD's      low      each rail's rows are centred on their own    the drop figures of R26 and sign-off's
+     top pad row 30.7 um from the north edge               (26.69 um from both edges)                   ir check
+     and its drop at 1.75%
+==== ============================================ ======== ============================================ ========================================
+
+The RTL of release 3.0 closed on the compact outline unchanged, so no
+fourth patch was written and no review of an RTL change was needed.

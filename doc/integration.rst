@@ -977,14 +977,20 @@ Ports                 Check    Release 3.0      Release 2.0
 ``scan_out``          hold FF  81.4 ps          72.6 ps
 ===================== ======== ================ ================
 
-As for release 2.0, the models read the inputs more favourably than
-sign-off: by up to 20.9 ps of setup at SS (21.1 ps on the stream's
-control, 20.8 ps on ``scan_in``) and up to 17.0 ps of hold at FF. At the
-outputs they agree with sign-off within 8.6 ps. The chip must keep 21 ps
-of setup margin at SS and 17 ps of hold margin at FF at the inputs beyond
-what the models show, or time the block flat with its netlist and
-sign-off's parasitics. The bank lead of section 11.2 holds for release 3.0
-with 38.5 to 54.6 ps at SS and 21.8 to 35.7 ps at FF (R22, section 5).
+Run record R22 set the models beside sign-off with each port budget moved
+by sign-off's mean clock arrival and without the derates, and found the
+inputs up to 21 ps more favourable than sign-off. Both were errors of the
+comparison, not of the models (run record R24, section 5). Counted from
+sign-off's reference pin (late arrival for setup, early for hold) and with
+the chip's derates on the models, ``make fast-port-models`` finds every
+group within 1.2 ps of sign-off or more pessimistic, except the hold of
+four ``scan_in`` pins at FF, which the models read up to 4.8 ps better
+(``scan_in[3]``, ``[7]``, ``[4]`` and ``[6]``). Those pins have no buffer
+at the pin, and the model gives their 12.7 to 16.1 fF of net as pin
+capacitance. The chip must keep 5 ps of hold margin at FF on the
+``scan_in`` pins beyond what the models show, or time the block flat. The
+bank lead of section 11.2 holds for release 3.0 with 38.5 to 54.6 ps at SS
+and 21.8 to 35.7 ps at FF (R22, section 5).
 
 12.4 Power and IR drop
 ----------------------
@@ -1022,7 +1028,104 @@ so a chip timed at 626.001 ps with release 2.0's model reports a
 violation at the block's clock pin, and the chip's own timing at its
 clock is the check that the right grade is in place.
 
-13. What was not checked
+13. Release 4.0
+===============
+
+13.1 Outline and pins
+---------------------
+
+Release 4.0 is release 3.0 on a compact outline of 266.76 x 133.38 um
+(35,580 um2, 11.8% less), for chips that need the area. Its RTL, ports,
+registers, clocks, budgets and every cycle are those of release 3.0. The
+stack plan, the grid's layers and pitches, the pin layers and the pins'
+edges and order are kept, and the next table gives where the pins lie
+(specification, section 7.1). ``flow/compact/pins.tsv`` lists every pin
+with its layer and place.
+
+====== ====== ====== ===================== ===================== ======================================
+Edge   Pins   Layer  Release 4.0           Release 3.0           Pins
+====== ====== ====== ===================== ===================== ======================================
+West   135    M4     y = 88.57 to 131.34   y = 94.28 to 139.98   ``est_*``
+East   66     M4     y = 108.40 to 126.92  y = 115.40 to 135.08  ``rpt_*``
+North  111    M5     x = 127.40 to 264.73  x = 136.04 to 281.96  clocks, resets, ``irq``, ``s_axi_*``
+South  18     M5     x = 2.03 to 264.73    x = 2.03 to 281.96    ``scan_*``, ``test_mode``
+====== ====== ====== ===================== ===================== ======================================
+
+The clocks and resets keep their distance from the middle of the north
+edge, 0.9 to 6.0 um west of it, so the chip's clock entry moves with the
+edge's middle (133.38 um instead of 142.02 um).
+
+13.2 Hand-off files
+-------------------
+
+The LEF and the Liberty models are kept in ``views/release_4_0/``, and
+``make compact-views`` writes the GDS, netlist, SPEF and mode constraints
+under ``<folder>/compact/views``. The SPEF comes from OpenROAD's
+extractor, as in release 3.0. The cell name is ``csi_engine`` in every
+release, so the chip names the release by the folder of views that it
+reads.
+
+13.3 Timing arcs
+----------------
+
+The SS model gives core_clk a minimum period of 623.971 ps, 2.0 ps under
+626.001 ps, and axi_clk one of 662.0 ps. Sign-off's worst slack of each
+group of ports on the hand-off is given in the following table beside
+release 3.0's, at the binding corner (run record R27; release 3.0 from
+R22).
+
+===================== ======== ================ ================
+Ports                 Check    Release 4.0      Release 3.0
+===================== ======== ================ ================
+``est_data``          setup SS 77.8 ps          71.5 ps
+``est_*`` control in  setup SS 8.3 ps           12.4 ps
+``s_axi_*`` in        setup SS 12.1 ps          11.8 ps
+``scan_in``           setup SS 65.2 ps          55.5 ps
+``est_ready``         setup SS 38.8 ps          71.6 ps
+``rpt_*``             setup SS 68.5 ps          51.5 ps
+``s_axi_*`` out, irq  setup SS 197.2 ps         250.8 ps
+``scan_out``          setup SS 39.0 ps          51.0 ps
+``est_data``          hold FF  21.7 ps          17.7 ps
+``est_*`` control in  hold FF  19.7 ps          25.3 ps
+``s_axi_*`` in        hold FF  10.1 ps          10.8 ps
+``scan_in``           hold FF  31.6 ps          10.8 ps
+``est_ready``         hold FF  101.2 ps         82.7 ps
+``rpt_*``             hold FF  42.4 ps          46.4 ps
+``s_axi_*`` out, irq  hold FF  53.0 ps          52.8 ps
+``scan_out``          hold FF  93.7 ps          81.4 ps
+===================== ======== ================ ================
+
+``make compact-port-models`` sets the models beside sign-off as section
+12.3 describes. Every group is within 1.1 ps of sign-off or more
+pessimistic, except the hold at FF of 18 ``est_data`` pins, by up to
+3.7 ps (``est_data[18]``, ``[24]``, ``[38]``, ``[50]`` and ``[56]`` by 3.4
+to 3.7 ps), and of ``scan_in[7]``, by 3.2 ps. The input buffers of those
+pins sit away from the pin, so each pin drives about 12 fF of wire, which
+the model gives as pin capacitance. The chip must keep 4 ps of hold
+margin at FF on the ``est_data`` and ``scan_in`` pins beyond what the
+models show, or time the block flat. Each bank leads the registers that
+launch its inputs by 26.9 to 43.4 ps at SS and 15.4 to 31.0 ps at FF
+(``make compact-bank-lead``), against 38.5 to 54.6 ps and 21.8 to 35.7 ps
+in release 3.0.
+
+13.4 Power and IR drop
+----------------------
+
+The power of release 4.0 at TT is given in R27 beside release 3.0's. The
+grid is fed at 21 VDD and 18 VSS pads centred on the die, whose feed
+points sign-off reads from ``signoff/csi_engine_compact.sources.toml``.
+The bank figures and the drop limit are those of release 3.0.
+
+13.5 Telling the outlines apart
+-------------------------------
+
+Software cannot tell releases 3.0 and 4.0 apart: ID.VERSION reads 0x03
+in both, and no register or port cycle differs. The chip tells them apart
+by the outline in the LEF it reads (266.76 x 133.38 um against
+284.04 x 142.02 um) and by the pin places, which a chip-level placement of
+the wrong abstract shows at once as pins off its channels.
+
+14. What was not checked
 ========================
 
 The following items were not checked, or rest on estimates:
@@ -1057,7 +1160,11 @@ The following items were not checked, or rest on estimates:
   sign-off (section 11.3). Neither was timed by a chip-level flow.
 * The bank lead of release 2.0 is set once against the mean register and
   only reported per bank (section 11.2); no bank's lead was set on its own.
-* The models of release 3.0 read the inputs up to 21 ps more favourably
-  than sign-off (section 12.3), and the flow's own port timing differs
-  from sign-off's by more (run record R21, section 5). Neither cause was
-  traced.
+* The models of releases 3.0 and 4.0 read the hold of a few input pins
+  up to 4.8 and 3.7 ps more favourably than sign-off at FF (sections 12.3
+  and 13.3), because their wire is given as pin capacitance. No buffer was
+  moved to the pin to remove it.
+* Release 3.0's own flow reads the hold of its west stream and ``scan_in``
+  paths up to 4.5 ps more favourably than sign-off, because its stages
+  choose the port budgets' reference pin before the parasitics (run
+  record R24). Release 3.0 is not rebuilt, and sign-off's figures stand.

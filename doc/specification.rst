@@ -599,6 +599,109 @@ Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
 rails, M5 and M6 straps over the core and across the banks' M4 supply pins,
 M7 straps and an M8 and M9 mesh, fed at modelled bump pads.
 
+7.1 Compact outline
+-------------------
+
+Release 4.0 is release 3.0 on a smaller outline, for chips that need the
+area. The die is 266.76 x 133.38 um (35,580 um2, 11.8% less), which the
+floorplan's sizing rule gives at 70% starting utilization for release
+3.0's synthesized netlist (11,152.4 um2 of standard cells and 12,791.9 um2
+of banks, with the taps). The rule gives this die only for 11,136.7 to
+11,334.2 um2 of cells, so the die and the pins are fixed once: the die in
+the compact build's settings and the pins in a committed table, from
+which the build writes its reference floorplan. No later netlist resizes
+or reorders them. At 71% the rule would give a core 130.14 um high, and
+at 72% one under the 130 um that the tall stacks need. The next table sets
+the two outlines side by side.
+
+=============================== ======================= =======================
+Item                            Release 3.0             Release 4.0
+=============================== ======================= =======================
+Die                             284.04 x 142.02 um      266.76 x 133.38 um
+Core                            281.88 x 139.86 um      264.60 x 131.22 um
+Core area                       39,423 um2              34,721 um2
+Stack plan                      six stacks              six stacks
+Channels between paired stacks  12.22, 11.79, 11.79 um  12.22, 11.79, 11.79 um
+West strip                      6 um, core height       6 um, y = 80.0 to 132.3
+East strip                      14 um, core height      5 um, y = 100.0 to 132.3
+Coefficient store               R0, 14 um from the east R0, at the east keep-out
+Placer's target density         0.70                    0.70
+Placed utilization              at most 75%             60% to 80%
+Pads, VDD and VSS               21 and 18               21 and 18, centred
+Feed points, VDD and VSS        132 and 108             132 and 108
+=============================== ======================= =======================
+
+The core height of 131.22 um takes the four stacks of an eigenvector bank
+over a covariance bank (84 + 1 + 42 = 127 um) with a keep-out of 1.5 um
+above and below, 1.22 um under the height. The stacks stand as on the
+larger outline and end at x = 149.34 um, so the region east of them loses
+17.28 um of width and 8.64 um of height while the cell area stays. The
+channel widths come from the banks' placement grid of 0.432 um.
+
+The placer keeps other cells out of the port strips, so on the compact
+outline each strip spans only its pins and 8 um on either side. The full
+height strips of the larger outline would have reserved 1,529 um2 of the
+compact core's rows for 139 um2 of cells. Below the east strip the
+coefficient store stands against the east keep-out, facing west, and gives
+the width that it leaves to the quantizer west of it.
+
+The units are placed by the timing-driven placer inside the stacks,
+channels and strips, and are not fenced. Data still flows from west to
+east. The measured arrangement of the release's placement is given in the
+next table (share of each unit's cell area by region, ``make
+compact-regions``, run record R26).
+
+================ ========= ===================================================
+Unit             Area      Where its cells lie
+================ ========= ===================================================
+``u_ingest``     269 um2   channel 0 55%, west strip 19%, stack field 15%
+``u_cov``        496 um2   channels 0, 1 and 2 (35%, 20%, 27%), stack field 18%
+``u_eig``        468 um2   channel 0 62%, stack field 21%, channel 1 17%
+``u_bcast``      287 um2   channel 0 42%, east of the stacks 25%, stack field
+                           17%, channel 1 13%
+``u_lane``       4,178 um2 east of the stacks 50%, over and under the short
+                           stacks 31%, channels 1 and 2 18%
+``u_select``     402 um2   east of the stacks 100%
+``u_collect``    805 um2   east of the stacks 44%, around the store 49%
+``u_quant``      4,340 um2 east of the stacks 46%, around the store 48%
+``u_pack``       530 um2   east of the stacks 60%, north band 36%
+``u_axi``,       54 um2    under the north edge, over the stacks and east of
+``u_csr``                  them
+================ ========= ===================================================
+
+Each pin keeps its edge and its order along the edge. West, east and south
+pins scale with their edge, y by 133.38/142.02 and x by 266.76/284.04. On
+the north edge the clocks and resets keep their distance from the middle,
+and the AXI pins and ``irq`` scale into the window from 8 um east of the
+middle to 2 um short of the corner, as on the larger outline. Every place
+is snapped to the pin layer's tracks (0.012 um plus a multiple of
+0.048 um), at least 0.096 um from its neighbour and 2 um from the corners.
+
+====== ====== ====== ===================== ======================================
+Edge   Pins   Layer  Span                  Pins
+====== ====== ====== ===================== ======================================
+West   135    M4     y = 88.57 to 131.34   ``est_*``
+East   66     M4     y = 108.40 to 126.92  ``rpt_*``
+North  111    M5     x = 127.40 to 264.73  clocks and resets 0.9 to 6.0 um west
+                                           of the middle, then ``irq`` and
+                                           ``s_axi_*`` from x = 141.42 um
+South  18     M5     x = 2.03 to 264.73    ``scan_*`` and ``test_mode``
+====== ====== ====== ===================== ======================================
+
+The power grid keeps its layers, widths and pitches. The pads of each rail
+are centred on the die on the 40 um pitch: VDD columns from x = 13.38 um,
+VSS columns half a pitch east of them, and the rows of both rails from
+y = 26.69 to 106.69 um, 26.69 um from the south and north edges. VDD is fed
+on M9 straps from x = 14.88 to 252.48 um and VSS from 31.08 to 236.28 um.
+Sign-off reads the feed points from a file of the compact outline that the
+compact power-grid stage writes.
+
+The placer's target density stays at 0.70, which the designed floorplan's
+free rows make feasible (the least feasible density is 0.659). The die is
+fixed, so the placed utilization has a floor of its own (60%, where an
+8-lane netlist places about 68%) and a ceiling of 80%, 4 points above the
+hand-off's 76%.
+
 8. Clock structure
 ==================
 
@@ -1281,6 +1384,8 @@ Release VERSION    Change
                    and port cycles of release 1.2
 3.0     0x03       the 1.59744 GHz speed grade of release 2.0 on the same
                    outline and pins (section 2.1)
+4.0     0x03       release 3.0 on the compact outline of 266.76 x 133.38 um
+                   (section 7.1)
 ======= ========== ==========================================================
 
 The change of release 1.1 adds 59 cells and removes 17 in the units u_pack
@@ -1299,3 +1404,8 @@ the same-cycle port paths among them, so no fourth RTL patch was needed
 (run records R19 and R21). Software cannot tell releases 2.0 and 3.0
 apart, and the chip tells them apart by the views it integrates
 (integration notes, section 12).
+
+Release 4.0 takes the RTL of release 3.0 unchanged and keeps VERSION at
+0x03. The chip tells it apart from release 3.0 by its outline and pin
+places, since registers, ports and port cycles are the same (integration
+notes, section 13).

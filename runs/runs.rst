@@ -65,6 +65,15 @@ R21   372edee, 3.0 closed              sign-off     +14.0     0.0       +10.0   
 R22   564dca4, 3.0 recovered           sign-off     +9.4      0.0       +9.8      0        0         66.8%
 R23   e404f67, release, 3.0 closed     sign-off     +14.0     0.0       +10.0     0        0         66.8%
 R23   e404f67, release, 3.0 recovered  sign-off     +9.4      0.0       +9.8      0        0         66.8%
+R25   3.0 netlist on 266.76 um, trees  global route -5.5      n/a       -4.8      0        n/a       74.0%
+R26   trial, target density 0.76       clock tree   -43.2     -14,145   0.0       n/a      n/a       74.0%
+R26   trial, target density 0.70       global route -5.5      n/a       -0.2      0        n/a       74.0%
+R26   designed floorplan, trees        global route -11.8     n/a       +1.7      0        n/a       73.9%
+R26   designed floorplan               routing      +1.5      0.0       +2.3      0        0         n/a
+R27   d192d85, 4.0, trees              global route -27.9     n/a       +1.9      0        n/a       73.9%
+R27   d192d85, 4.0                     routing      +1.7      0.0       +3.2      0        0         n/a
+R27   d192d85, 4.0 closed              sign-off     +12.1     0.0       +8.1      0        0         76.0%
+R27   d192d85, 4.0 recovered           sign-off     +8.3      0.0       +8.1      0        0         76.0%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -100,7 +109,16 @@ the flow's timing and in sign-off's on its closed layout, and R22's row
 the sign-off of its recovered layout in the working copy. R20 compared
 timers on existing databases and has no row. R23's rows are the sign-off
 of both release 3.0 layouts in its release run, in which the six earlier
-configurations passed their record check against runs/signoff.csv.
+configurations passed their record check against runs/signoff.csv. R24
+set timers beside sign-off on release 3.0's databases and has no row.
+R25's row is release 3.0's netlist on the compact outline with release
+3.0's floorplan, routed globally after its trees. R26's first two rows are
+trials of the target density on an earlier compact floorplan, the first
+after the tree stage's repair, and its last two the designed floorplan
+before the port budgets were read as sign-off reads them. R27's rows are
+release 4.0 in the flow's timing and in sign-off's, in the working copy.
+Where global routing left gcell edges over their adjusted capacity with
+free tracks, the overflow is given as 0.
 
 ``make test`` from a clean clone of commit 5858fd6, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all three lanes, the fourteen
