@@ -42,8 +42,13 @@ FF. Against the mean register the banks lead by 27.2 to 42.8 ps at SS, 7
 to 23 ps short of the tree stage's 50 ps aim, where release 3.0's led by
 40.6 to 52.8 ps. The mean register arrives at 253.5 ps at SS on the
 hand-off (release 3.0: 255.1 ps), so the banks arrive about 10 ps later
-than in release 3.0. Why the bank branch came out later was not traced,
-and the aim was not set anew.
+than in release 3.0. The tree stage sets the lead with delay buffers at
+the branch's root, one buffer (about 22 ps) at a time, and keeps the last
+one only if it brings the branch nearer its target. On the compact die
+the one buffer left the branch 9.4 ps behind its target (release 3.0:
+4.1 ps), and the repairs after the tree moved the lead further. The aim
+was not set anew; the extra hold buffers at the macro inputs are part of
+the 597 more than in release 3.0.
 
 2. Closure by class
 ===================
