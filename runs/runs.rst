@@ -120,6 +120,14 @@ release 4.0 in the flow's timing and in sign-off's, in the working copy.
 Where global routing left gcell edges over their adjusted capacity with
 free tracks, the overflow is given as 0.
 
+``make test`` from a clean clone of commit 6e46855, run as CI runs it
+(``.ci/run`` with an empty HOME), passed all four lanes, the fourteen
+steps of releases 1.0 to 1.2, the ten of release 2.0, the six of release
+3.0 and the ten of release 4.0 (lock, design and bench, the pin table and
+feed-point checks with their faults, routing, the floorplan check of the
+placed DEF, routed layout check, proof and early sign-off), side by side
+in 18 min 1 s on 8, 8, 6 and 4 threads.
+
 ``make test`` from a clean clone of commit 5858fd6, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all three lanes, the fourteen
 steps of releases 1.0 to 1.2, the ten of release 2.0 and the six of
