@@ -1111,10 +1111,26 @@ in release 3.0.
 13.4 Power and IR drop
 ----------------------
 
-The power of release 4.0 at TT is given in R27 beside release 3.0's. The
-grid is fed at 21 VDD and 18 VSS pads centred on the die, whose feed
+The power of release 4.0 at TT is given in the next table beside release
+3.0's, from sign-off of the recovered databases and from ``make
+idle-power-release-4-0`` (run record R27, working copy).
+
+=============================== ================ ================
+Figure                          Release 4.0      Release 3.0
+=============================== ================ ================
+Workload power (sign-off)       94.80 mW         94.47 mW
+Leakage                         1.842 mW         1.839 mW
+Idle power                      3.190 mW         3.166 mW
+Leakage share in idle           60.5%            60.9%
+Energy of one report            78.21 nJ         77.51 nJ
+Static IR drop, worst rail      1.60%            1.89%
+=============================== ================ ================
+
+The grid is fed at 21 VDD and 18 VSS pads centred on the die, whose feed
 points sign-off reads from ``signoff/csi_engine_compact.sources.toml``.
-The bank figures and the drop limit are those of release 3.0.
+The bank figures and the drop limit are those of release 3.0. The chip's
+bumps must lie where the pads of section 13.1's outline are modelled, or
+the drop be judged again with the chip's own bumps.
 
 13.5 Telling the outlines apart
 -------------------------------
