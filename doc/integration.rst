@@ -1129,7 +1129,7 @@ Static IR drop, worst rail      1.60%            1.89%
 The grid is fed at 21 VDD and 18 VSS pads centred on the die, whose feed
 points sign-off reads from ``signoff/csi_engine_compact.sources.toml``.
 The bank figures and the drop limit are those of release 3.0. The chip's
-bumps must lie where the pads of section 13.1's outline are modelled, or
+bumps must lie where the specification, section 7.1, models the pads, or
 the drop be judged again with the chip's own bumps.
 
 13.5 Telling the outlines apart
