@@ -593,7 +593,11 @@ them to ``u_select`` and ``u_collect``. The coefficient store is placed east
 of the lanes with its pins facing them, beside ``u_quant`` and ``u_pack``,
 and the ``rpt_*`` registers sit along the east edge. The register bank sits under
 the north edge. Macros keep orientations R0 or MY, because their pins lie on
-M4 along one vertical edge.
+M4 along one vertical edge. Only the macros and the port registers' strips
+are placed by the floorplan. The units are placed by the timing-driven
+placer and follow this order only roughly: some lanes fill the rows over
+and under the short stacks, and part of the broadcast root lies in the
+first channel (section 7.1 gives the measured arrangement of release 4.0).
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
 rails, M5 and M6 straps over the core and across the banks' M4 supply pins,

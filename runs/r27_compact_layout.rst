@@ -122,7 +122,11 @@ csi_engine_compact_recovered: 30 passed; not applicable: antenna, levels,
 faults, record``, with its lock, frozen and rebuilt items passed, and the
 closed one ``SIGNOFF PASS csi_engine_compact: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, record``, with its six planted faults
-caught. Neither ran with ``--release``. The open
+caught. Runs of both with ``--release`` on the same build then ended
+``SIGNOFF PASS csi_engine_compact_recovered: 31 passed; not applicable:
+antenna, levels, faults`` and ``SIGNOFF PASS csi_engine_compact: 30
+passed; not applicable: frozen, antenna, rebuilt, levels``, their record
+checks passing against the rows just written. The open
 timer on the handed-off DEF and SPEF under the committed constraints
 (``make compact-handoff-timing``) read +8.34 ps of setup at SS and +8.11 ps
 of hold at FF in mode func, the same as sign-off.
@@ -176,7 +180,22 @@ Ingest power                    11.256 mW        10.962 mW
 unit's idle dynamic power rise from 0.0005 to 0.863 mW, and ``make
 idle-target-compact`` passed.
 
-7. What failed or was not checked
+7. Builds and own checks of the release run
+===========================================
+
+``make signoff SIGNOFF_CONFIGS=`` in the working copy at commit cc1db31
+ran everything that the release run does before its sign-off runs: the
+three build lanes, the own checks of releases 1.0 to 4.0, the idle power
+and its faults, and the picture check with its fault. It ended
+``signoff: 0 failed`` in 31 min 21 s. Every stage of releases 1.0 to 3.0
+ran again, because the stages' shared script changed (R24), and came out
+the same: the release 1.1 fingerprint matched all 455,759 cells, release
+3.0's closed and recovered DEFs kept their checksums, and all five
+pictures drawn into ``build/flow/pictures`` equal the committed ones
+pixel for pixel. The checkout was left unchanged. The release run itself,
+from a clean clone with the ten sign-off runs, was not made.
+
+8. What failed or was not checked
 =================================
 
 The first build with a target density of 0.76 ended its tree repair 49 ps
