@@ -50,6 +50,13 @@ the one buffer left the branch 9.4 ps behind its target (release 3.0:
 was not set anew; the extra hold buffers at the macro inputs are part of
 the 597 more than in release 3.0.
 
+The scan chains are those of release 3.0, seven of 2,098 or 2,099 flops
+on core_clk and one of 91 on axi_clk, and ``make compact-scan-check``
+shifted a pattern through each of them on the routed netlist. The 936
+spare cells of release 1.1 in 52 islands went in before the clock trees,
+and every cell of the hand-off lies within 17.5 to 21.9 um of a spare of
+each kind (``make compact-flow-check``, limit 25 um).
+
 2. Closure by class
 ===================
 
