@@ -54,7 +54,10 @@ reason = "the slave answers OKAY (2'b00) or SLVERR (2'b10) alone, so bit 0 of ea
 what   = "unread_input"
 names  = ["s_axi_wdata[3]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[14]",
           "s_axi_wdata[15]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
-          "s_axi_wdata[2*]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+          "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+          "s_axi_wstrb[3]"]
 reason = "no writable register has a field in these bits, which the register map reserves; writes to them are ignored"
 
 # Synthesis changed 96 quantizer registers in ways that the register
