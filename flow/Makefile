@@ -386,12 +386,33 @@ HANDOFF_DATABASE ?= $(VIEW_SOURCE)
 handoff-timing: $(BUILD)/$(HANDOFF_DATABASE).odb flow/checks/handoff_timing.tcl
 	@mkdir -p $(BUILD)/logs
 	@status=0; for corner in ss ff; do for mode in func shift; do \
-	    log=$(BUILD)/logs/handoff_timing_$${corner}_$$mode.log; \
+	    log=$(BUILD)/logs/handoff_timing_$(subst /,_,$(HANDOFF_DATABASE))_$${corner}_$$mode.log; \
 	    HANDOFF_DATABASE=$(HANDOFF_DATABASE) CORNER=$$corner MODE=$$mode \
 	        $(VIEWER) -threads 4 flow/checks/handoff_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -q '^handoff timing: ' $$log || { echo "handoff-timing: FAIL no figure in $$log"; status=1; }; \
-	    grep -E '^(FAIL|handoff timing)' $$log; \
+	    grep -E '^(FAIL|handoff timing|handoff crossing)' $$log; \
 	done; done; exit $$status
+
+# The skew that the clock pins may have, from the hand-off's worst paths
+# between the clocks (setup at SS, hold at FF), after make handoff-timing
+HANDOFF_LOGS = $(foreach corner,ss ff,$(BUILD)/logs/handoff_timing_$(subst /,_,$(HANDOFF_DATABASE))_$(corner)_func.log)
+SKEW_FAULT   = $(BUILD)/faults/skew_window
+
+.PHONY: skew-window skew-window-fault
+
+skew-window:
+	python3 flow/checks/skew_window.py $(HANDOFF_LOGS)
+
+# The fast corner's log without its hold path from core_clk to axi_clk
+skew-window-fault:
+	@mkdir -p $(SKEW_FAULT)
+	@cp $(word 1,$(HANDOFF_LOGS)) $(SKEW_FAULT)/ss.log
+	@grep -v '^handoff crossing: FF hold core_clk -> axi_clk ' $(word 2,$(HANDOFF_LOGS)) > $(SKEW_FAULT)/ff.log
+	@if python3 flow/checks/skew_window.py $(SKEW_FAULT)/ss.log $(SKEW_FAULT)/ff.log > $(SKEW_FAULT)/out.txt 2>&1; then \
+	    echo "skew-window-fault: FAIL, the window was given without a hold path"; exit 1; fi; \
+	grep -q 'no FF hold path from core_clk to axi_clk' $(SKEW_FAULT)/out.txt \
+	    || { cat $(SKEW_FAULT)/out.txt; echo "skew-window-fault: FAIL, another reason"; exit 1; }; \
+	echo "skew-window-fault: the window fails without a hold path, as it must"
 
 # ----------------------------------------------------------------------------
 # Equivalence
