@@ -163,11 +163,13 @@ compact-sources: $(COMPACT_INPUTS)
 	      '# power-grid stage writes; make compact-sources-check compares the two.' '[power]'; \
 	  cat $(COMPACT_DIR)/reports/power_sources.toml; } > $(COMPACT_SOURCES)
 
-# $(call sources_check,committed file)
-sources_check = if [ ! -s $(COMPACT_DIR)/reports/power_sources.toml ]; then \
+# $(call sources_check,committed file[,build folder]), the compact build's
+# by default
+sources_check = stage_file=$(or $(2),$(COMPACT_DIR))/reports/power_sources.toml; \
+    if [ ! -s $$stage_file ]; then \
         echo "sources check: FAIL no feed points from the power-grid stage"; exit 1; fi; \
-    stage=$$($(call sources_body,$(COMPACT_DIR)/reports/power_sources.toml) | grep -c '"M9"'); \
-    if diff <($(call sources_body,$(1))) <($(call sources_body,$(COMPACT_DIR)/reports/power_sources.toml)) \
+    stage=$$($(call sources_body,$$stage_file) | grep -c '"M9"'); \
+    if diff <($(call sources_body,$(1))) <($(call sources_body,$$stage_file)) \
         > /dev/null; then echo "sources check: $$stage feed points of $(1) equal the power-grid stage's"; \
     else echo "sources check: FAIL $(1) differs from the power-grid stage's feed points"; exit 1; fi
 
@@ -247,7 +249,7 @@ compact-clock-slew: $(COMPACT_INPUTS)
 # constraints
 compact-handoff-timing: $(COMPACT_INPUTS)
 	$(COMPACT_FLOW) recover
-	$(COMPACT_FLOW) handoff-timing HANDOFF_DATABASE=recovered
+	$(COMPACT_FLOW) handoff-timing skew-window skew-window-fault HANDOFF_DATABASE=recovered
 
 # The flow's port timing of the hand-off and its models against sign-off's
 # timing of the same layout, from a run of sign-off's slack checks that the
