@@ -363,14 +363,15 @@ runs that cover them.
 ==== ============================================ ======== ============================================ ========================================
 No.  Failing case                                 Severity Fix                                          Covered by
 ==== ============================================ ======== ============================================ ========================================
-G1   The power-grid stage places a pad only       high     the pads of each rail centred on the die     sign-off's ir check on both compact
-     where it fits, so on 266.76 um the VDD                (``bump_centred``), 21 VDD and 18 VSS pads   configurations; ``make
-     column at x = 260 um drops out (18 VDD                fed near both short edges; the feed points   compact-sources-check`` compares the
-     pads, 108 feed points, the last fed VDD               in ``signoff/csi_engine_compact.sources.toml``  committed file with the stage's report,
-     strap 46.7 um from the east edge), while              written by ``make compact-sources`` from     and its fault moves one point (CI and
-     sign-off would read the 132 points of the             the compact grid stage; the other            release checks); pads, feed points and
-     larger outline from the included setup                configurations read theirs from              drop of the first record (R25) and the
-     file                                                  ``signoff/csi_engine.sources.toml``          designed floorplan (R26)
+G1   The power-grid stage places a pad only where high     the pads of each rail centred on the die     sign-off's ir check on both compact
+     it fits, so on 266.76 um the VDD column at            (``bump_centred``), 21 VDD and 18 VSS pads   configurations; ``make
+     x = 260 um drops out (18 VDD pads, 108 feed           fed near both short edges; the feed points   compact-sources-check`` compares the
+     points, the last fed VDD strap 46.7 um from           in                                           committed file with the stage's report,
+     the east edge), while sign-off would read             ``signoff/csi_engine_compact.sources.toml``  and its fault moves one point (CI and
+     the 132 points of the larger outline from             written by ``make compact-sources`` from the release checks); pads, feed points and
+     the included setup file                               compact grid stage; the other configurations drop of the first record (R25) and the
+                                                           read theirs from                             designed floorplan (R26)
+                                                           ``signoff/csi_engine.sources.toml``
 G2   The locked area band admits one die, which   high     the die fixed in the compact build's make    die_area_um2 and die_aspect goals of
      the sizing rule gives only for 11,136.7 to            include and the pins in a committed table    both compact configurations;
      11,334.2 um2 of cells, so a netlist that              (``flow/compact/pins.tsv``), from which the  ``make compact-pins-check`` and its
@@ -447,3 +448,59 @@ H9   Centring both rails together left VDD's      low      each rail's rows are 
 
 The RTL of release 3.0 closed on the compact outline unchanged, so no
 fourth patch was written and no review of an RTL change was needed.
+
+8. Release 5.0
+==============
+
+Release 5.0 is the RTL of release 4.0 with two defects mended, laid out
+anew on the compact outline at the same grade (specification, section 11).
+Both defects were found at the ports with legal input only. They are given
+with their mends in the following table.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix                                          Covered by
+==== ============================================ ======== ============================================ ========================================
+D1   Report A locks buffer 1 of carrier c; a      high     at the first beat of a set the table points  ``test_cov_pointer`` (16 cases, every
+     newer set completes in buffer 0 (LATEST 0);           ``latest[c]`` or ``newer`` at the other      carrier, both buffers, the set resumed
+     ten beats of the next set go to buffer 0              buffer or slot (specification, section 6.2)  and dropped) and ``test_eig_pointer``
+     again and clear it, so COV_BUFFERS reads                                                           (four cases, both slots) in the ingest
+     0x00000002 and report B finds no covariance                                                        unit bench; the pointer fault of
+     (NO_COV); if that set is dropped, the next                                                         csi_engine_mended
+     set overwrites buffer 1. The eigenvector
+     ``newer`` fails the same way (EIG_BUFFERS
+     0x00000012)
+D2   IRQ_ENABLE = 0x3F00 and DONE set; a W1C of   medium   ``irq`` formed from the values that the      ``test_irq_timing`` and the check of
+     0x3F00 taken at axi_clk edge W leaves                 flags and enables load at the same edge      ``irq`` against the flags and enables
+     ``irq`` at 1 in the cycle after W while a             (interface specification, section 4.7)       after every edge in the control unit
+     read at W + 2 returns no flag; ``irq`` also                                                        bench; the irq fault of
+     rises one edge after DONE and after an                                                             csi_engine_mended
+     enabling write
+==== ============================================ ======== ============================================ ========================================
+
+The mends were then read against the specification by a reviewer who had
+no part in them. The review worked the cases of both defects, a START at
+the same edge as a first beat (with both slots matching and with only the
+older one), one-beat, short, long and interleaved sets under a lock, a
+core reset inside a locked set, sets of another carrier during a lock, a
+W1C and an event on one flag at one edge, an enabling write and an event
+at one edge, START_IGNORED while BUSY and while PENDING, and the AXI
+reset. It used directed benches and random runs against a model of the
+table written from section 6.2 (12 seeds, 32 million core cycles), which
+stay outside the project. It found no fault in the mends and gave the two
+findings of the next table.
+
+==== ============================================ ======== ============================================ ========================================
+No.  Failing case                                 Severity Fix or answer                                Covered by
+==== ============================================ ======== ============================================ ========================================
+K1   Two meetings on the table had no row in the  low      two rows added to the table of the interface ``test_start_meets_last_beat`` and
+     interface specification: START at the edge            specification, section 6                     ``test_end_meets_first_beat`` in the
+     of a good set's last beat finds no buffer                                                          ingest unit bench
+     while the table then shows it valid, and a
+     first beat at the edge that ends a report's
+     locks chooses with the locks in force (the
+     same in every release)
+K2   ID.VERSION reads 0x03 in releases 1.2 to     low      stated in the interface specification,       the top-level bench's ID check (0x03)
+     5.0, so software cannot tell whether the              section 4.3; a new VERSION would change the
+     pointers and ``irq`` follow release 5.0               locked bench and cases, and the chip tells
+                                                           the releases apart by their views
+==== ============================================ ======== ============================================ ========================================

@@ -91,16 +91,24 @@ the carrier and kind of its first beat, and only its last beat has
 * a beat at the expected count without ``est_last`` (long set), or a beat
   whose carrier or kind differs from the first beat's (interleaved set),
   drops the set, and the following beats are discarded up to and including
-  the next beat with ``est_last`` high.
+  the next beat with ``est_last`` high. A beat that drops the set and has
+  ``est_last`` high also ends it.
 
 A dropped set leaves its buffer invalid. STREAM_ERROR is set once for each
 dropped set.
 
-``est_ready`` may be low in any cycle. The receiver guarantees these rates
-outside reset: every eigenvector beat in one cycle, and a covariance beat in
-two cycles, or in four while a report reads that carrier's bank.
-``est_ready`` is low while the core domain is in reset, and from one cycle
-before it enters reset.
+``est_ready`` may be low in any cycle. Outside reset the receiver
+guarantees these rates for a run of beats held valid that begins with no
+covariance word waiting to be written, as after an idle stream. With P the
+first edge at which the run's first beat is valid, beat j is taken by edge
+P + j for eigenvectors and by edge P + 2j + 1 for covariance, or P + 4j + 3
+while a report reads that carrier's bank. Two beats can be taken on
+consecutive edges. A run that begins while words of an earlier covariance
+set still wait is taken later, by the edges that those words need to reach
+their bank.
+``est_ready`` is low while the core domain is in reset, from one cycle
+before it enters reset, and in the first cycle after it leaves reset, so
+the rates above hold from the second cycle after a reset.
 
 3. East stream
 ==============
@@ -109,9 +117,14 @@ The east stream is valid-only, and the receiver cannot stall it. A report
 is sixteen 64-bit words on sixteen consecutive core_clk cycles, word 0
 first, with ``rpt_valid`` high in each and ``rpt_last`` high with word 15.
 The last word is sampled at the core_clk edge 44,544/LANES + 216 edges
-after the edge that accepts the START write (3,000 at LANES = 16). A core
-reset during a report drops ``rpt_valid`` at once, without ``rpt_last``.
+after the edge that accepts the START write (3,000 at LANES = 16).
 ``rpt_data`` is zero when ``rpt_valid`` is low.
+
+A core reset acts at the third core_clk edge after ``core_rst_n`` falls.
+During a report ``rpt_valid`` drops at that edge, without ``rpt_last``, and
+the words loaded at the two edges before it are sent. A pin that falls
+after edge E - 3 therefore cuts a frame whose word 15 loads at edge E, and
+a pin that falls after E - 2 lets the frame out whole.
 
 4. Registers
 ============
@@ -139,7 +152,9 @@ Updates" and "Interrupt Register Pattern").
   high when no read response waits. RVALID rises at the edge that accepts
   the read address, and RDATA holds the register's value from before any
   write taken at the same edge. No ready depends on a valid in the same
-  cycle.
+  cycle. All three readies are low while the AXI logic is in reset, from
+  one cycle before it enters reset, and in the first cycle after it leaves
+  reset.
 
 4.2 Map
 -------
@@ -169,6 +184,10 @@ Bits    Field     Reset   Meaning
 31:16             0       reserved
 ======= ========= ======= ===========================================
 
+VERSION reads 0x03 in every release from 1.2 to 5.0, so it does not show
+whether the buffer pointers and ``irq`` follow the rules of release 5.0
+(sections 4.7 and 4.9).
+
 4.4 CTRL (0x004, WO)
 --------------------
 
@@ -183,8 +202,8 @@ A write with ``wdata[0]`` and ``wstrb[0]`` both 1 is a START. It is accepted
 when PENDING, BUSY and CORE_RESET are all 0. An accepted START sets PENDING
 and sends one pulse to the core with the CONFIG shadow, which the core
 commits at the edge that takes the pulse. Otherwise the START is ignored and
-START_IGNORED is set. Two STARTs on consecutive axi_clk cycles therefore
-give one report and one START_IGNORED. The register holds no value, and a
+START_IGNORED is set. Two STARTs written back to back therefore give one
+report and one START_IGNORED. The register holds no value, and a
 read returns zero.
 
 4.5 CONFIG (0x008, RW)
@@ -225,6 +244,16 @@ Bits    Field            Access  Meaning
 All other bits are reserved. PENDING clears when the done event arrives or
 when ABORTED is set.
 
+A read taken at axi_clk edge A shows BUSY as it stands after core_clk edge
+A - 1. Let t0 be the axi_clk edge that takes the START write, with later
+edges counted in core_clk cycles from it, and N = 44,544/LANES + 216
+(section 3). BUSY is set at core_clk edge t0 + 2, and at t0 + N BUSY clears
+and DONE is set. NO_COVARIANCE and NO_EIGENVECTORS are set at axi_clk edge
+t0 + 4. For a west beat taken at core_clk edge E that drops a set,
+STREAM_ERROR is set at the first axi_clk edge from E + 2. BUSY is not
+masked during a core reset and can read 1 at the first edge at which
+CORE_RESET reads 1.
+
 NEXT_SEQ is the SEQ that the next frame on the east stream will carry
 (section 5.1): the number of frames sent whole since the last core reset,
 modulo 16. It advances at the core_clk edge that loads word 15 of a frame, a
@@ -244,8 +273,10 @@ write clears it stays set. Two events before a clear leave one flag.
 --------------------------
 
 Bits 13:8 enable the STATUS flags of the same positions, reset 0. ``irq`` is
-high while any enabled flag is set. Enabling a flag that is already set
-raises ``irq``.
+high while any enabled flag is set, and it changes at the axi_clk edge at
+which a flag or an enable changes. Enabling a flag that is already set
+raises ``irq``. In releases 1.0 to 4.0 ``irq`` follows the flags and
+enables one axi_clk edge later.
 
 4.8 COV_BUFFERS (0x014, RO)
 ---------------------------
@@ -271,7 +302,11 @@ Bits    Field     Meaning
 ======= ========= ==========================================================
 
 COV_BUFFERS and EIG_BUFFERS are live views of the core's buffer table and
-read zero while the core is in reset.
+read zero while the core is in reset. A beat taken at core_clk edge E
+changes the table at E + 1, and a read taken at axi_clk edge A shows it as
+it stands after core_clk edge A - 1. The rule by which LATEST and NEWER
+move, and how releases 1.0 to 4.0 differ from it, is given in the
+specification, section 6.2.
 
 5. Report frame
 ===============
@@ -350,7 +385,7 @@ resource is given in the following table.
 Requests                                              Outcome
 ===================================================== ================================================================================================
 START while PENDING, BUSY or CORE_RESET               ignored, START_IGNORED set
-Two STARTs on consecutive axi_clk cycles              one report, one START_IGNORED
+Two STARTs written back to back                       one report, one START_IGNORED
 START and a core reset                                a START taken by the core before its logic enters reset is aborted; PENDING clears and ABORTED sets
 START and an AXI reset                                a START accepted before the AXI logic enters reset runs its report; the done event is dropped if it arrives during the reset
 CONFIG write after an accepted START                  changes the shadow only; the running report keeps its configuration
@@ -358,10 +393,13 @@ W1C clear and a hardware set of one flag, same cycle  the flag stays set
 Read and write of one register taken at one edge      the read returns the value before the write
 New set against a locked buffer                       written to the other buffer of the carrier or the other slot
 START and the first beat of a set at one edge         START locks first; the set then chooses a buffer that is not locked
+START and the last beat of a good set at one edge     the lock is made from the table before the beat, so the set is not found by that START
+End of a report's locks and the first beat of a set   the beat chooses its buffer with the locks still in force
 Covariance read and write on one bank                 the read takes every second cycle; the write waits and est_ready throttles
 Eigenvector read and write                            never on one bank, because writes go to the unlocked slot
 Report without a valid buffer and an arriving set     the report reads nothing of that kind; the set is written normally
 Done event during an AXI reset                        dropped; BUSY shows the state after the reset
+Done event at the first edge that sees CORE_RESET     DONE set, ABORTED not set, PENDING clears
 Core reset during a report                            rpt_valid drops without rpt_last; locks and valid flags clear; SEQ of the next frame is 0
-Core reset at the edge that loads word 15             the reset wins: word 15 is not sent and SEQ of the next frame is 0
+Core reset acting at the edge that loads word 15      the reset wins: word 15 is not sent and SEQ of the next frame is 0 (section 3)
 ===================================================== ================================================================================================

@@ -20,7 +20,9 @@ The block is one flat ASAP7 level named ``csi_engine``, clocked at
 (run records R08 and R12). Release 1.1 adds 42 cells net by its
 engineering change and 936 spare cells, and places 89,412 (run record
 R14). Release 3.0 is a faster speed grade of release 2.0 on the same
-outline, with core_clk at 1.59744 GHz (section 2.1).
+outline, with core_clk at 1.59744 GHz (section 2.1). Release 4.0 is release
+3.0 on a compact outline (section 7.1), and release 5.0 is a new layout of
+release 4.0 with two RTL fixes (section 11).
 
 Channel estimation sends covariance and eigenvector sets on the west
 stream, and the block stores them in SRAM. On a START command a beam search
@@ -78,7 +80,8 @@ Release 3.0 is the same block at a faster speed grade, 13 and 6.5 times
 the 122.88 MHz sample rate, with the clocks of the next table. The
 uncertainties, the port budgets, the corners, the outline and every cycle
 of the ports and registers are those of release 2.0, so one report of
-3,000 cycles takes 1.878 us instead of 2.035 us.
+3,000 cycles takes 1.878 us instead of 2.035 us. Releases 4.0 and 5.0 run
+at the same grade.
 
 =========== ============ ================== ================= ================
 Clock       Period       Frequency          Setup uncertainty Hold uncertainty
@@ -109,17 +112,19 @@ pin has risen. Two plain flip-flops on the same clock follow it:
 * ``reset_early`` is the synchronizer output delayed by one edge. It forces
   the domain's ready outputs low (``est_ready`` in the core domain,
   ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` in the AXI
-  domain).
+  domain). The ready registers are cleared by ``reset`` and load 1 one edge
+  after it falls, so the readies are also low in the first cycle after the
+  logic leaves reset.
 * ``reset`` is ``reset_early`` delayed by one more edge. It is the only
   reset seen by the domain's logic, by the ORed clock-gate enables, and by
   the other domain (STATUS.CORE_RESET).
 
-A reset therefore asserts in the logic two edges after the pin falls, in
-step with the domain's clock, and no flop outside the synchronizer is ever
-reset asynchronously. Because the readies fall one edge before the logic
-enters reset, every transfer that a port accepts is taken by logic that is
-not in reset at that edge. ASAP7 scan flip-flops have no reset pin, so
-every reset outside ``reset_sync`` is synchronous.
+``reset`` therefore rises at the second edge after the pin falls, and the
+logic clears at the third, in step with the domain's clock. No flop outside
+the synchronizer is ever reset asynchronously. Because the readies fall one
+edge before the logic enters reset, every transfer that a port accepts is
+taken by logic that is not in reset at that edge. ASAP7 scan flip-flops
+have no reset pin, so every reset outside ``reset_sync`` is synchronous.
 
 Each clock-gate enable is ORed with its domain's ``reset``, so registers
 behind a gate see clock edges throughout the reset.
@@ -134,10 +139,12 @@ The effects of one reset alone are as follows.
   CORE_RESET. A START written while CORE_RESET reads 1 is ignored and sets
   START_IGNORED.
 * ``axi_rst_n`` returns every register to its reset value and holds ``irq``
-  and the AXI ready outputs low. A running report completes on the east
-  stream. Its done event is dropped if it arrives while the AXI domain is in
-  reset. BUSY is a live view of the core, so software can see the running
-  report after the reset ends, and a START is ignored until BUSY falls.
+  and the AXI ready outputs low. ``irq`` falls at the edge at which
+  ``reset`` rises, one edge after the readies. A running report completes
+  on the east stream. Its done event is dropped if it arrives while the AXI
+  domain is in reset. BUSY is a live view of the core, so software can see
+  the running report after the reset ends, and a START is ignored until
+  BUSY falls.
 
 2.3 Minimum reset length
 ------------------------
@@ -171,7 +178,7 @@ and together.
 Mode             test_mode     scan_en   Clocks
 ================ ============= ========= =====================================
 func             0             0         core_clk 678.168 ps, axi_clk 1356.336 ps
-                                         (626.001 ps and 1252.003 ps in release 3.0)
+                                         (626.001 ps and 1252.003 ps in releases 3.0 to 5.0)
 shift            1             1         both 5.0 ns (200 MHz) from the tester
 ================ ============= ========= =====================================
 
@@ -522,10 +529,23 @@ The first beat of a set chooses its buffer:
   locked, else buffer 1 - ``latest[c]``;
 * eigenvector set: slot 1 - o if slot o is locked, else slot 1 - ``newer``.
 
-The chosen buffer's valid flag clears at the first beat, and an eigenvector
-slot takes the set's carrier tag there. At the last beat of a good set the
-flag sets and ``latest[c]`` or ``newer`` points at the buffer. A dropped set
-leaves its buffer invalid.
+At the first beat the chosen buffer's valid flag clears, an eigenvector slot
+takes the set's carrier tag, and ``latest[c]`` or ``newer`` is pointed at
+the other buffer or slot. That moves the pointer only under a lock, when
+the choice falls on the buffer that it names, and the pointer then names
+the locked buffer, which is complete. At the last beat of a good set the
+flag sets and the pointer moves to the set's buffer. A dropped set leaves
+its buffer invalid and the pointer on the other buffer. Whenever a carrier
+has a complete covariance buffer, ``latest[c]`` (COV_BUFFERS.LATEST)
+therefore names the latest one, and whenever a slot is complete, ``newer``
+(EIG_BUFFERS.NEWER) names the newer complete slot. A new set never
+overwrites the only complete buffer of its carrier or the only complete
+slot.
+
+In releases 1.0 to 4.0 the pointer does not move at the first beat. Under a
+lock ``latest[c]`` or ``newer`` can then name a buffer that is not
+complete, a START for that carrier finds no covariance buffer, and the next
+set can overwrite the only complete one.
 
 When START is taken at the same edge as the first beat of a set, START acts
 first: the lock is made from the state before the beat, and the beat then
@@ -607,9 +627,10 @@ M7 straps and an M8 and M9 mesh, fed at modelled bump pads.
 -------------------
 
 Release 4.0 is release 3.0 on a smaller outline, for chips that need the
-area. The die is 266.76 x 133.38 um (35,580 um2, 11.8% less), which the
-floorplan's sizing rule gives at 70% starting utilization for release
-3.0's synthesized netlist (11,152.4 um2 of standard cells and 12,791.9 um2
+area, and release 5.0 is laid out anew on the same outline. The die is
+266.76 x 133.38 um (35,580 um2, 11.8% less), which the floorplan's sizing
+rule gives at 70% starting utilization for release 3.0's synthesized
+netlist (11,152.4 um2 of standard cells and 12,791.9 um2
 of banks, with the taps). The rule gives this die only for 11,136.7 to
 11,334.2 um2 of cells, so the die and the pins are fixed once: the die in
 the compact build's settings and the pins in a committed table, from
@@ -651,7 +672,7 @@ the width that it leaves to the quantizer west of it.
 
 The units are placed by the timing-driven placer inside the stacks,
 channels and strips, and are not fenced. Data still flows from west to
-east. The measured arrangement of the release's placement is given in the
+east. The measured arrangement of release 4.0's placement is given in the
 next table (share of each unit's cell area by region, ``make
 compact-regions``, run record R26).
 
@@ -1390,6 +1411,9 @@ Release VERSION    Change
                    outline and pins (section 2.1)
 4.0     0x03       release 3.0 on the compact outline of 266.76 x 133.38 um
                    (section 7.1)
+5.0     0x03       the buffer pointers (section 6.2) and ``irq`` (interface
+                   specification, section 4.7) mended, laid out anew on the
+                   compact outline at the 1.59744 GHz grade of release 4.0
 ======= ========== ==========================================================
 
 The change of release 1.1 adds 59 cells and removes 17 in the units u_pack
@@ -1413,3 +1437,11 @@ Release 4.0 takes the RTL of release 3.0 unchanged and keeps VERSION at
 0x03. The chip tells it apart from release 3.0 by its outline and pin
 places, since registers, ports and port cycles are the same (integration
 notes, section 13).
+
+Release 5.0 takes the RTL of release 4.0 with two fixes, applied as a
+patch. A set that starts moves ``latest[c]`` or ``newer`` off the buffer
+that it overwrites (section 6.2), and ``irq`` changes at the same axi_clk
+edge as STATUS and IRQ_ENABLE (interface specification, section 4.7).
+VERSION stays 0x03, so software cannot tell release 5.0 from release 4.0 by
+its ID, and the chip tells it apart by its views (integration notes,
+section 14).
