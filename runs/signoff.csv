@@ -119,6 +119,36 @@ csi_engine_gated_recovered,setup_slack_ns,0.009739
 csi_engine_gated_recovered,synth_cells,74709
 csi_engine_gated_recovered,timed_endpoints,62093
 csi_engine_gated_recovered,wire_length_um,508420
+csi_engine_mended,bench_report_cycles,3000
+csi_engine_mended,cell_area_um2,13504.8
+csi_engine_mended,core_area_um2,34720.8
+csi_engine_mended,die_area_um2,35580.4
+csi_engine_mended,die_aspect,2
+csi_engine_mended,excepted_endpoints,16
+csi_engine_mended,exceptions,9
+csi_engine_mended,hold_slack_ns,0.007871
+csi_engine_mended,max_delays_ns,1.878
+csi_engine_mended,period_ns,0.626001
+csi_engine_mended,power_mw,95.5713
+csi_engine_mended,setup_slack_ns,0.010491
+csi_engine_mended,synth_cells,76739
+csi_engine_mended,timed_endpoints,62093
+csi_engine_mended,wire_length_um,550562
+csi_engine_mended_recovered,bench_report_cycles,3000
+csi_engine_mended_recovered,cell_area_um2,13504.8
+csi_engine_mended_recovered,core_area_um2,34720.8
+csi_engine_mended_recovered,die_area_um2,35580.4
+csi_engine_mended_recovered,die_aspect,2
+csi_engine_mended_recovered,excepted_endpoints,16
+csi_engine_mended_recovered,exceptions,9
+csi_engine_mended_recovered,hold_slack_ns,0.007867
+csi_engine_mended_recovered,max_delays_ns,1.878
+csi_engine_mended_recovered,period_ns,0.626001
+csi_engine_mended_recovered,power_mw,94.8366
+csi_engine_mended_recovered,setup_slack_ns,0.009183
+csi_engine_mended_recovered,synth_cells,76739
+csi_engine_mended_recovered,timed_endpoints,62093
+csi_engine_mended_recovered,wire_length_um,550562
 csi_engine_metal,bench_report_cycles,3000
 csi_engine_metal,cell_area_um2,13480.5
 csi_engine_metal,core_area_um2,39423.7
