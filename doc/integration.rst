@@ -20,6 +20,14 @@ the south edge. The ports and the register map are given in the
 Piestewa-CSI interface specification, and the function in the Piestewa-CSI
 specification.
 
+The hand-off of release 5.0 is release 4.0 with two defects of the RTL
+mended (the buffer pointers and the edge of ``irq``), laid out anew on the
+compact outline at the 1.59744 GHz grade. Its LEF is release 4.0's, and
+section 14 gives what changes, from the run record R29. The hand-off of
+release 4.0 is release 3.0 on the compact outline of 266.76 x 133.38 um,
+given in section 13 (run records R24 to R28). Releases 1.0 to 4.0 stay
+buildable from the same checkout, with both defects.
+
 The hand-off of release 3.0 is the 1.59744 GHz speed grade of release
 2.0: the same RTL, synthesized and laid out anew for core_clk at
 626.001 ps and axi_clk at 1,252.003 ps on the same outline, pins, stack
@@ -120,11 +128,14 @@ The clock controller must therefore hold the following:
   because the east stream delivers the last word at a counted core_clk edge
   (Piestewa-CSI interface specification, section 3).
 
-The skew window comes from the worst paths between the two clocks, which
-were timed on the recovered database with the functional constraints by
-``make views-ports`` (build folder ``build/closed``, section 8.2). Their
-slack is listed in the following table, and a skew between the clock pins
-adds to or takes from it one for one.
+The skew window above is release 1.0's. It comes from the worst paths
+between the two clocks, which were timed on the recovered database with
+the functional constraints by ``make views-ports`` (build folder
+``build/closed``, section 8.2). Their slack is listed in the following
+table, and a skew between the clock pins adds to or takes from it one for
+one. Every later release has a window of its own, derived from its own
+hand-off and given in its section (9.6, 10.5, 11.5, 12.6, 13.6 and 14.5),
+and the chip must hold the window of the release that it integrates.
 
 ====================== ========= ========= =========================================================
 Paths                  Check     Slack     Worst path
@@ -134,6 +145,13 @@ axi_clk to core_clk    hold FF   39.9 ps   u_csr.start_pulse to u_bridge.start_s
 core_clk to axi_clk    setup SS  167.3 ps  u_core_sync.reset to u_axi.s_axi_rdata[1]
 core_clk to axi_clk    hold FF   17.4 ps   u_ingest.slot_tag[1][0] to u_axi.s_axi_rdata[8]
 ====================== ========= ========= =========================================================
+
+``make skew-windows`` times the same paths in the open timer on each
+hand-off's DEF and SPEF. On release 1.0's it reads 19.7 ps for the hold
+from core_clk to axi_clk (``u_ingest.slot_tag[1][2]`` to
+``u_axi.s_axi_rdata[10]``) and 39.9 ps for the hold from axi_clk to
+core_clk, so the window above, from the layout tool's session, is the
+narrower of the two readings.
 
 2.2 Insertion delay
 -------------------
@@ -656,6 +674,27 @@ IR drop VDD, VSS             1.53%, 2.15%           1.53%, 2.15%
 Utilization (cells, macros)  66.7%                  67.1%
 ============================ ====================== ======================
 
+9.6 Skew between the clock pins
+-------------------------------
+
+The paths between the clocks of the release 1.1 hand-off were timed in the
+open timer on its own DEF and SPEF with the functional constraints (``make
+skew-windows`` on the databases of the release run, run record R28). The
+worst register path of each direction and check is given in the following
+table. A skew between the clock pins adds to or takes from these slacks one
+for one, so the rising edge of axi_clk at its pin may come no more than
+20.7 ps after and no more than 39.6 ps before the coincident rising edge of
+core_clk at the ``core_clk`` pin.
+
+====================== ========= ========= =========================================================
+Paths                  Check     Slack     Worst path
+====================== ========= ========= =========================================================
+axi_clk to core_clk    setup SS  202.3 ps  u_csr.start_pulse to u_bridge.start_config[6]
+axi_clk to core_clk    hold FF   39.6 ps   u_csr.start_pulse to u_bridge.start_seen
+core_clk to axi_clk    setup SS  166.3 ps  u_core_sync.reset to u_csr.pending
+core_clk to axi_clk    hold FF   20.7 ps   u_ingest.slot_tag[1][2] to u_axi.s_axi_rdata[10]
+====================== ========= ========= =========================================================
+
 10. Release 1.2
 ===============
 
@@ -742,6 +781,27 @@ OAI21   50         42.15           AXI output buffers
 XOR2    103        21.31           west edge
 AO22    50         41.62           AXI clock delay cells
 ======= ========== =============== ===============================
+
+10.5 Skew between the clock pins
+--------------------------------
+
+The paths between the clocks of the release 1.2 hand-off were timed in the
+open timer on its own DEF and SPEF with the functional constraints (``make
+skew-windows`` on the databases of the release run, run record R28). The
+worst register path of each direction and check is given in the following
+table. A skew between the clock pins adds to or takes from these slacks one
+for one, so the rising edge of axi_clk at its pin may come no more than
+20.7 ps after and no more than 39.6 ps before the coincident rising edge of
+core_clk at the ``core_clk`` pin.
+
+====================== ========= ========= =========================================================
+Paths                  Check     Slack     Worst path
+====================== ========= ========= =========================================================
+axi_clk to core_clk    setup SS  202.5 ps  u_csr.start_pulse to u_bridge.start_config[6]
+axi_clk to core_clk    hold FF   39.6 ps   u_csr.start_pulse to u_bridge.start_seen
+core_clk to axi_clk    setup SS  60.6 ps   u_core_sync.reset to u_axi.s_axi_rdata[6]
+core_clk to axi_clk    hold FF   20.7 ps   u_ingest.slot_tag[1][2] to u_axi.s_axi_rdata[10]
+====================== ========= ========= =========================================================
 
 11. Release 2.0
 ===============
@@ -910,6 +970,29 @@ the edge that loads the last word (3,000 cycles). Sign-off's workload
 power adds a fixed 49 mW of bank budget whatever the banks do, so it is no
 measure of energy per report.
 
+11.5 Skew between the clock pins
+--------------------------------
+
+The paths between the clocks of the release 2.0 hand-off were timed in the
+open timer on its own DEF and SPEF with the functional constraints (``make
+skew-windows`` on the databases of the release run, run record R28). The
+worst register path of each direction and check is given in the following
+table. A skew between the clock pins adds to or takes from these slacks one
+for one, so the rising edge of axi_clk at its pin may come no more than 9.6
+ps after and no more than 41.4 ps before the coincident rising edge of
+core_clk at the ``core_clk`` pin. The late side, 7.8 ps narrower than
+release 1.0's window of section 2.1, is set by the hold path from the
+sequencer's NO_COVARIANCE event into STATUS.
+
+====================== ========= ========= =========================================================
+Paths                  Check     Slack     Worst path
+====================== ========= ========= =========================================================
+axi_clk to core_clk    setup SS  282.5 ps  u_csr.start_pulse to u_bridge.start_config[5]
+axi_clk to core_clk    hold FF   41.4 ps   u_csr.carrier[1] to u_bridge.start_config[1]
+core_clk to axi_clk    setup SS  135.7 ps  u_core_sync.reset to u_axi.s_axi_rdata[6]
+core_clk to axi_clk    hold FF   9.6 ps    u_seq.event_no_cov to u_csr.flags[3]
+====================== ========= ========= =========================================================
+
 12. Release 3.0
 ===============
 
@@ -918,8 +1001,8 @@ measure of energy per report.
 
 Release 3.0 is the 1.59744 GHz speed grade of release 2.0. Its clocks are
 given in the following table. They come from one source with rising edges
-aligned, as in every release, and the uncertainties and port budgets of
-section 4.2 are unchanged.
+aligned within the skew window of section 12.6, and the uncertainties and
+port budgets of section 4.2 are unchanged.
 
 =========== ============ ============== ============================
 Clock       Period       Frequency      Release 2.0
@@ -1027,6 +1110,27 @@ models differ in core_clk's minimum period (622.400 against 678.165 ps),
 so a chip timed at 626.001 ps with release 2.0's model reports a
 violation at the block's clock pin, and the chip's own timing at its
 clock is the check that the right grade is in place.
+
+12.6 Skew between the clock pins
+--------------------------------
+
+The paths between the clocks of the release 3.0 hand-off were timed in the
+open timer on its own DEF and SPEF with the functional constraints (``make
+skew-windows`` on the databases of the release run, run record R28). The
+worst register path of each direction and check is given in the following
+table. A skew between the clock pins adds to or takes from these slacks one
+for one, so the rising edge of axi_clk at its pin may come no more than
+18.7 ps after and no more than 43.1 ps before the coincident rising edge of
+core_clk at the ``core_clk`` pin.
+
+====================== ========= ========= =========================================================
+Paths                  Check     Slack     Worst path
+====================== ========= ========= =========================================================
+axi_clk to core_clk    setup SS  206.2 ps  u_csr.start_pulse to u_bridge.u_gate.u_icg
+axi_clk to core_clk    hold FF   43.1 ps   u_csr.start_pulse to u_bridge.start_seen
+core_clk to axi_clk    setup SS  69.2 ps   u_core_sync.reset to u_axi.s_axi_rdata[1]
+core_clk to axi_clk    hold FF   18.7 ps   u_seq.event_no_cov to u_csr.flags[3]
+====================== ========= ========= =========================================================
 
 13. Release 4.0
 ===============
@@ -1141,7 +1245,167 @@ by the outline in the LEF it reads (266.76 x 133.38 um against
 284.04 x 142.02 um) and by the pin places, which a chip-level placement of
 the wrong abstract shows at once as pins off its channels.
 
-14. What was not checked
+13.6 Skew between the clock pins
+--------------------------------
+
+The paths between the clocks of the release 4.0 hand-off were timed in the
+open timer on its own DEF and SPEF with the functional constraints (``make
+skew-windows`` on the databases of the release run, run record R28). The
+worst register path of each direction and check is given in the following
+table. A skew between the clock pins adds to or takes from these slacks one
+for one, so the rising edge of axi_clk at its pin may come no more than
+20.1 ps after and no more than 18.2 ps before the coincident rising edge of
+core_clk at the ``core_clk`` pin. The early side is set by a setup path,
+from the core reset into the AXI read data register, with 18.2 ps of slack
+against 69.2 ps in release 3.0.
+
+====================== ========= ========= =========================================================
+Paths                  Check     Slack     Worst path
+====================== ========= ========= =========================================================
+axi_clk to core_clk    setup SS  191.5 ps  u_csr.start_pulse to u_bridge.u_gate.u_icg
+axi_clk to core_clk    hold FF   57.7 ps   u_csr.start_pulse to u_bridge.start_seen
+core_clk to axi_clk    setup SS  18.2 ps   u_core_sync.reset to u_axi.s_axi_rdata[6]
+core_clk to axi_clk    hold FF   20.1 ps   u_ingest.slot_tag[1][1] to u_axi.s_axi_rdata[9]
+====================== ========= ========= =========================================================
+
+14. Release 5.0
+===============
+
+14.1 Function
+-------------
+
+Release 5.0 is release 4.0 with two defects of the RTL mended, laid out
+anew on the same outline, pins and grid at the same grade. Two behaviours
+at the ports change, and every other cycle, register and budget is that
+of release 4.0.
+
+* A set that starts points COV_BUFFERS.LATEST or EIG_BUFFERS.NEWER at the
+  other buffer or slot, so a START finds the last complete buffer while a
+  newer set is being written, and a new set never overwrites the only
+  complete buffer of its carrier or the only complete slot (Piestewa-CSI
+  specification, section 6.2). In releases 1.0 to 4.0 a report can come
+  out invalid (NO_COV or NO_EIG) in that case.
+* ``irq`` changes at the axi_clk edge at which STATUS or IRQ_ENABLE
+  changes, one edge earlier than in releases 1.0 to 4.0 (Piestewa-CSI
+  interface specification, section 4.7). An interrupt handler that clears
+  the flags and returns at once no longer sees ``irq`` high for one more
+  cycle.
+
+14.2 Hand-off files
+-------------------
+
+The LEF and the Liberty models are kept in ``views/release_5_0/``, and
+``make mended-views`` writes the GDS, netlist, SPEF and mode constraints
+under ``<folder>/mended/views``. The LEF equals release 4.0's byte for
+byte, so release 5.0 takes release 4.0's place in the chip unchanged. The
+SPEF comes from OpenROAD's extractor, as in releases 3.0 and 4.0.
+
+14.3 Timing arcs
+----------------
+
+The SS model gives core_clk a minimum period of 625.583 ps, 0.4 ps under
+626.001 ps, and axi_clk one of 685.4 ps (release 4.0: 623.971 ps and
+662.0 ps). The layout tool's timer, from which the models come, reads the
+hand-off at +0.42 ps of setup, where sign-off reads +9.2 ps (run record
+R29). Sign-off's worst slack of each group of ports on the hand-off is
+given in the following table beside release 4.0's, at the binding corner
+(release 5.0 from ``make mended-port-correlation`` in R29, release 4.0
+from the release run of R28).
+
+===================== ======== ================ ================
+Ports                 Check    Release 5.0      Release 4.0
+===================== ======== ================ ================
+``est_data``          setup SS 72.4 ps          77.8 ps
+``est_*`` control in  setup SS 10.6 ps          8.3 ps
+``s_axi_*`` in        setup SS 12.9 ps          12.1 ps
+``scan_in``           setup SS 40.2 ps          65.2 ps
+``est_ready``         setup SS 51.7 ps          38.8 ps
+``rpt_*``             setup SS 103.5 ps         68.5 ps
+``s_axi_*`` out, irq  setup SS 237.8 ps         197.2 ps
+``scan_out``          setup SS 24.7 ps          39.0 ps
+``est_data``          hold FF  16.0 ps          21.7 ps
+``est_*`` control in  hold FF  7.9 ps           19.7 ps
+``s_axi_*`` in        hold FF  11.4 ps          10.1 ps
+``scan_in``           hold FF  11.1 ps          31.6 ps
+``est_ready``         hold FF  109.7 ps         101.2 ps
+``rpt_*``             hold FF  45.2 ps          42.4 ps
+``s_axi_*`` out, irq  hold FF  53.3 ps          53.0 ps
+``scan_out``          hold FF  79.7 ps          93.7 ps
+===================== ======== ================ ================
+
+The new ``irq`` path starts at the AXI write inputs and ends at the
+``irq`` register, inside the ``s_axi_*`` input group above. ``make
+mended-port-models`` sets the models beside sign-off as section 12.3
+describes. Every group is within 0.8 ps of sign-off or more pessimistic,
+except the hold at FF of 21 ``est_data`` pins, by up to 4.4 ps
+(``est_data[80]`` by 4.4 ps, ``[54]``, ``[36]`` and ``[102]`` by 3.7 to
+3.8 ps), for the reason that section 13.3 gives. The chip must keep 5 ps
+of hold margin at FF on the ``est_data`` pins beyond what the models show,
+or time the block flat. Each bank leads the registers that launch its
+inputs by 39.9 to 65.2 ps at SS and 23.4 to 40.9 ps at FF (``make
+mended-bank-lead``).
+
+14.4 Power and IR drop
+----------------------
+
+The power of release 5.0 at TT is given in the next table beside release
+4.0's, from sign-off of the recovered databases and from ``make
+idle-power-release-5-0`` (run record R29, with sign-off's power and IR
+checks run alone; release 4.0 from R28).
+
+=============================== ================ ================
+Figure                          Release 5.0      Release 4.0
+=============================== ================ ================
+Workload power (sign-off)       94.84 mW         94.80 mW
+Leakage                         1.848 mW         1.842 mW
+Idle power                      3.184 mW         3.190 mW
+Leakage share in idle           61.0%            60.5%
+Energy of one report            78.19 nJ         78.21 nJ
+Static IR drop, worst rail      2.03%            1.60%
+=============================== ================ ================
+
+The grid, its pads and feed points, the bank figures and the drop limit
+are those of release 4.0 (section 13.4). The worst rail's drop is 0.43
+points above release 4.0's on the same grid; its cause was not traced.
+
+14.5 Skew between the clock pins
+--------------------------------
+
+The paths between the clocks of the release 5.0 hand-off were timed in the
+open timer on its own DEF and SPEF with the functional constraints (``make
+mended-handoff-timing``, run record R29). The worst register path of each
+direction and check is given in the following table. A skew between the
+clock pins adds to or takes from these slacks one for one, so the rising
+edge of axi_clk at its pin may come no more than 21.6 ps after and no more
+than 43.6 ps before the coincident rising edge of core_clk at the
+``core_clk`` pin. The late side is set by the hold path from the
+sequencer's NO_EIGENVECTORS event into STATUS, 1.5 ps wider than release
+4.0's, and the early side by a hold path into the CONFIG copy of the clock
+bridge, 25.4 ps wider than release 4.0's.
+
+====================== ========= ========= =========================================================
+Paths                  Check     Slack     Worst path
+====================== ========= ========= =========================================================
+axi_clk to core_clk    setup SS  220.4 ps  u_csr.start_pulse to u_bridge.u_gate.u_icg
+axi_clk to core_clk    hold FF   43.6 ps   u_csr.beams[0] to u_bridge.start_config[3]
+core_clk to axi_clk    setup SS  131.6 ps  u_core_sync.reset to u_csr.pending
+core_clk to axi_clk    hold FF   21.6 ps   u_seq.event_no_eig to u_csr.flags[4]
+====================== ========= ========= =========================================================
+
+14.6 Telling the releases apart
+-------------------------------
+
+Software cannot tell releases 4.0 and 5.0 apart by a register: ID.VERSION
+reads 0x03 in both (Piestewa-CSI interface specification, section 4.3).
+The chip tells them apart by the views that it integrates,
+``views/release_5_0/`` against ``views/release_4_0/``, since the LEF is the
+same. The SS models differ in core_clk's minimum period (625.583 against
+623.971 ps). On release 4.0 ``irq`` stays high for one axi_clk cycle after
+the write that clears the last enabled flag, so an interrupt controller
+that samples the level at once can take a second interrupt with no flag
+set. On release 5.0 it cannot.
+
+15. What was not checked
 ========================
 
 The following items were not checked, or rest on estimates:
@@ -1184,3 +1448,17 @@ The following items were not checked, or rest on estimates:
   paths up to 4.5 ps more favourably than sign-off, because its stages
   choose the port budgets' reference pin before the parasitics (run
   record R24). Release 3.0 is not rebuilt, and sign-off's figures stand.
+* The unit tests of the mends of release 5.0 run at LANES = 16 only; the
+  table and the interrupt logic have no part that depends on LANES. The
+  locked top-level bench waits for its register model to settle after a
+  flag or an enable changes, so it cannot see the edge of ``irq``; only
+  the control unit bench checks it.
+* The SS model of release 5.0 meets core_clk's period with 0.4 ps to
+  spare in the layout tool's timer, where sign-off reads +9.2 ps of setup
+  (section 14.3). The models were not timed by a chip-level flow.
+* The models of release 5.0 read the hold of 21 ``est_data`` pins up to
+  4.4 ps more favourably than sign-off at FF (section 14.3).
+* The skew windows of sections 9.6 to 14.5 come from the open timer on
+  each hand-off's own parasitics. Release 1.0's window of section 2.1
+  comes from the layout tool's session, which reads the late side 2.3 ps
+  narrower on the same database.
