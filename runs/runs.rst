@@ -74,6 +74,11 @@ R27   d192d85, 4.0, trees              global route -27.9     n/a       +1.9    
 R27   d192d85, 4.0                     routing      +1.7      0.0       +3.2      0        0         n/a
 R27   d192d85, 4.0 closed              sign-off     +12.1     0.0       +8.1      0        0         76.0%
 R27   d192d85, 4.0 recovered           sign-off     +8.3      0.0       +8.1      0        0         76.0%
+R28   408b9c5, release, 4.0 closed     sign-off     +12.1     0.0       +8.1      0        0         76.0%
+R28   408b9c5, release, 4.0 recovered  sign-off     +8.3      0.0       +8.1      0        0         76.0%
+R29   7b2257e, 5.0                     routing      0.0       0.0       0.0       0        0         n/a
+R29   7b2257e, 5.0 closed              sign-off     +10.5     0.0       +7.9      0        0         76.2%
+R29   7b2257e, 5.0 recovered           sign-off     +9.2      0.0       +7.9      0        0         76.2%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -117,8 +122,21 @@ trials of the target density on an earlier compact floorplan, the first
 after the tree stage's repair, and its last two the designed floorplan
 before the port budgets were read as sign-off reads them. R27's rows are
 release 4.0 in the flow's timing and in sign-off's, in the working copy.
-Where global routing left gcell edges over their adjusted capacity with
-free tracks, the overflow is given as 0.
+R28's rows are the sign-off of both release 4.0 layouts in its release run,
+in which the eight earlier configurations passed their record check against
+runs/signoff.csv. R29's rows are release 5.0 in the flow's timing and in
+sign-off's slack check run alone on both layouts in the working copy; no
+whole run was made. Where global routing left gcell edges over their
+adjusted capacity with free tracks, the overflow is given as 0.
+
+``make test`` from a clean clone of commit 684c5b9, run as CI runs it
+(``.ci/run`` with an empty HOME), passed all five lanes, the fourteen
+steps of releases 1.0 to 1.2, the ten of release 2.0, the six of release
+3.0, the ten of release 4.0 and the nine of release 5.0 (bench identity,
+unit benches with the tests of the mends, lock, design and bench, feed
+points, routing, the placed floorplan check, routed layout check, proof
+and early sign-off), side by side in 46 min 2 s on 8, 8, 6, 4 and 4
+threads, beside the sign-off runs of the release run of R28.
 
 ``make test`` from a clean clone of commit 6e46855, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all four lanes, the fourteen
