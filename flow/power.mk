@@ -230,3 +230,16 @@ idle-target-fault:
 	    echo "idle-target-fault: FAIL, the target passed release 1.2"; exit 1; \
 	fi; \
 	echo "idle-target-fault: the target refuses release 1.2, as it must"
+
+# ----------------------------------------------------------------------------
+# Worst node of the static drop
+# ----------------------------------------------------------------------------
+
+# The worst node of each rail in a sign-off run's drop analysis, and the
+# power of the cells around it. IR_RUN is the run's output folder.
+IR_RUN ?= $(SO_OUT)/csi_engine_mended_recovered
+
+.PHONY: ir-hotspot
+
+ir-hotspot:
+	@for rail in VDD VSS; do python3 flow/power/ir_hotspot.py $(IR_RUN) $$rail || exit 1; done
