@@ -23,10 +23,10 @@ specification.
 The hand-off of release 5.0 is release 4.0 with two defects of the RTL
 mended (the buffer pointers and the edge of ``irq``), laid out anew on the
 compact outline at the 1.59744 GHz grade. Its LEF is release 4.0's, and
-section 14 gives what changes, from the run record R29. The hand-off of
-release 4.0 is release 3.0 on the compact outline of 266.76 x 133.38 um,
-given in section 13 (run records R24 to R28). Releases 1.0 to 4.0 stay
-buildable from the same checkout, with both defects.
+section 14 gives what changes, from the run records R29 and R30. The
+hand-off of release 4.0 is release 3.0 on the compact outline of 266.76 x
+133.38 um, given in section 13 (run records R24 to R28). Releases 1.0 to
+4.0 stay buildable from the same checkout, with both defects.
 
 The hand-off of release 3.0 is the 1.59744 GHz speed grade of release
 2.0: the same RTL, synthesized and laid out anew for core_clk at
@@ -1350,8 +1350,8 @@ mended-bank-lead``).
 
 The power of release 5.0 at TT is given in the next table beside release
 4.0's, from sign-off of the recovered databases and from ``make
-idle-power-release-5-0`` (run record R29, with sign-off's power and IR
-checks run alone; release 4.0 from R28).
+idle-power-release-5-0`` (run record R29, and the whole sign-off runs of
+R30, which gave the same power and drop; release 4.0 from R28).
 
 =============================== ================ ================
 Figure                          Release 5.0      Release 4.0
@@ -1364,9 +1364,13 @@ Energy of one report            78.19 nJ         78.21 nJ
 Static IR drop, worst rail      2.03%            1.60%
 =============================== ================ ================
 
-The grid, its pads and feed points, the bank figures and the drop limit
-are those of release 4.0 (section 13.4). The worst rail's drop is 0.43
-points above release 4.0's on the same grid; its cause was not traced.
+The grid, its pads and feed points, the bank figures and the drop limit are
+those of release 4.0 (section 13.4). The worst rail's drop is 0.43 points
+above release 4.0's. Both worst nodes lie at the west end of the rows at
+y = 79.65 um, where the clock tree of core_clk groups buffers at the core's
+edge, and the cells within 10 um of the node draw 0.181 mW in release 5.0
+against 0.149 mW, the difference all in the tree's buffers (``make
+ir-hotspot``, run record R30).
 
 14.5 Skew between the clock pins
 --------------------------------

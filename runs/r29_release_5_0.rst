@@ -163,17 +163,18 @@ runs/signoff.csv (with ``die_aspect`` from a run of placement and goals).
 No whole run of either configuration was made: the checks gatesim, equiv,
 rtl, structure, crossings, frozen, macros, grid, drc, lvs, corners,
 parasitics, clocks, electrical, sdc, rebuilt, levels and record have not
-run on release 5.0, so it is not signed off.
+run on release 5.0 in this record. The whole runs followed in R30, which
+signed release 5.0 off.
 
 6. What failed or was not checked
 =================================
 
-Nothing failed. Release 5.0 has no whole sign-off run (section 5) and no
-release run of its own from a clean clone; its CI lane ran from a clean
-clone of commit 684c5b9 (runs/runs.rst). The unit tests of the mends ran
-at LANES = 16 only. The reviewer's random benches are not kept in the
-project. The models read the hold at FF of 21 ``est_data`` pins up to
-4.4 ps more favourably than sign-off (``make mended-port-models``,
+Nothing failed. This record made no whole sign-off run (section 5; R30 made
+them, on this build and on one from a clean clone); release 5.0's CI lane
+ran from a clean clone of commit 684c5b9 (runs/runs.rst). The unit tests of
+the mends ran at LANES = 16 only. The reviewer's random benches are not
+kept in the project. The models read the hold at FF of 21 ``est_data`` pins
+up to 4.4 ps more favourably than sign-off (``make mended-port-models``,
 integration notes, section 14.3). The worst rail's IR drop, 2.03%, is 0.43
-points above release 4.0's on the same grid, and the cause was not
-traced.
+points above release 4.0's on the same grid, and R30, section 3, traces it
+to the clock tree.

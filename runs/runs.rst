@@ -79,6 +79,10 @@ R28   408b9c5, release, 4.0 recovered  sign-off     +8.3      0.0       +8.1    
 R29   7b2257e, 5.0                     routing      0.0       0.0       0.0       0        0         n/a
 R29   7b2257e, 5.0 closed              sign-off     +10.5     0.0       +7.9      0        0         76.2%
 R29   7b2257e, 5.0 recovered           sign-off     +9.2      0.0       +7.9      0        0         76.2%
+R30   61bb1ab, 5.0 closed              sign-off     +10.5     0.0       +7.9      0        0         76.2%
+R30   61bb1ab, 5.0 recovered           sign-off     +9.2      0.0       +7.9      0        0         76.2%
+R30   61bb1ab, clean clone, 5.0 closed sign-off     +10.5     0.0       +7.9      0        0         76.2%
+R30   61bb1ab, clean clone, 5.0 rec.   sign-off     +9.2      0.0       +7.9      0        0         76.2%
 ===== ================================ ============ ========= ========= ========= ======== ========= ======
 
 The synthesis row gives the estimate by which synthesis found core_clk out
@@ -89,33 +93,32 @@ frozen, power), and R13 gives the whole runs of the release. R10 changed
 the testbench alone and has no row. R14's first row gives the ECO stage's
 own timing of the routed ECO database before its closure (hold at FF in
 that timing, which reads the recovered database's +8.9 ps of sign-off as
-+5.75 ps), and its second the sign-off of release 1.1; its release run
-also gave the rows of R13 again, with the same figures. R15's first row
-is the metal stage's own timing of the first map routed without its
-flavour swaps, with setup and hold as the worst paths through a used
-spare (VERSION bit 0 for setup); its second row is the sign-off of that
-first map, with the swaps, in the working copy. The third row is the
-routed step of the trial of the final map, in the same terms, and the
-fourth the sign-off of release 1.2 in the release run. R16 measured the
-idle power of the release 1.2 database and has no row. R17's first row is
-the global route estimate of release 2.0 before its repair, its second
-the sign-off of the closed layout (slack, electrical and clocks alone) and
-its third the whole sign-off of the recovered layout in the working copy;
-the last two are the sign-off of both release 2.0 layouts in the release
-run, which also gave the rows of R13 and R15 again with the same figures.
-R18's first row is the whole sign-off of the recovered layout with the
-recovery's speed-up step in the working copy, and the other two the
-sign-off of both release 2.0 layouts in the second release run.
-R19's rows are release 2.0's netlist under the 1.59744 GHz grade's
-constraints, in the flow's own timing: its placement, its clock trees
-routed globally (hold before the route stage's repair) and its detailed
-route. R21's rows are release 3.0, synthesized at the grade's period, in
-the flow's timing and in sign-off's on its closed layout, and R22's row
-the sign-off of its recovered layout in the working copy. R20 compared
-timers on existing databases and has no row. R23's rows are the sign-off
-of both release 3.0 layouts in its release run, in which the six earlier
-configurations passed their record check against runs/signoff.csv. R24
-set timers beside sign-off on release 3.0's databases and has no row.
++5.75 ps), and its second the sign-off of release 1.1; its release run also
+gave the rows of R13 again, with the same figures. R15's first row is the
+metal stage's own timing of the first map routed without its flavour swaps,
+with setup and hold as the worst paths through a used spare (VERSION bit 0
+for setup); its second row is the sign-off of that first map, with the
+swaps, in the working copy. The third row is the routed step of the trial
+of the final map, in the same terms, and the fourth the sign-off of release
+1.2 in the release run. R16 measured the idle power of the release 1.2
+database and has no row. R17's first row is the global route estimate of
+release 2.0 before its repair, its second the sign-off of the closed layout
+(slack, electrical and clocks alone) and its third the whole sign-off of
+the recovered layout in the working copy; the last two are the sign-off of
+both release 2.0 layouts in the release run, which also gave the rows of
+R13 and R15 again with the same figures. R18's first row is the whole
+sign-off of the recovered layout with the recovery's speed-up step in the
+working copy, and the other two the sign-off of both release 2.0 layouts in
+the second release run. R19's rows are release 2.0's netlist under the
+1.59744 GHz grade's constraints, in the flow's own timing: its placement,
+its clock trees routed globally (hold before the route stage's repair) and
+its detailed route. R21's rows are release 3.0, synthesized at the grade's
+period, in the flow's timing and in sign-off's on its closed layout, and
+R22's row the sign-off of its recovered layout in the working copy. R20
+compared timers on existing databases and has no row. R23's rows are the
+sign-off of both release 3.0 layouts in its release run, in which the six
+earlier configurations passed their record check against runs/signoff.csv.
+R24 set timers beside sign-off on release 3.0's databases and has no row.
 R25's row is release 3.0's netlist on the compact outline with release
 3.0's floorplan, routed globally after its trees. R26's first two rows are
 trials of the target density on an earlier compact floorplan, the first
@@ -125,9 +128,11 @@ release 4.0 in the flow's timing and in sign-off's, in the working copy.
 R28's rows are the sign-off of both release 4.0 layouts in its release run,
 in which the eight earlier configurations passed their record check against
 runs/signoff.csv. R29's rows are release 5.0 in the flow's timing and in
-sign-off's slack check run alone on both layouts in the working copy; no
-whole run was made. Where global routing left gcell edges over their
-adjusted capacity with free tracks, the overflow is given as 0.
+sign-off's slack check run alone on both layouts in the working copy. R30's
+rows are the whole sign-off of both release 5.0 layouts, first on R29's
+build in the working copy and then on a build from a clean clone. Where
+global routing left gcell edges over their adjusted capacity with free
+tracks, the overflow is given as 0.
 
 ``make test`` from a clean clone of commit 684c5b9, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all five lanes, the fourteen
