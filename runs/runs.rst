@@ -134,6 +134,10 @@ build in the working copy and then on a build from a clean clone. Where
 global routing left gcell edges over their adjusted capacity with free
 tracks, the overflow is given as 0.
 
+``make test`` from a clean clone of commit dc074d2, run as CI runs it
+(``.ci/run`` with an empty HOME), passed the same five lanes and steps in
+32 min 31 s on the same threads, with nothing else running.
+
 ``make test`` from a clean clone of commit 684c5b9, run as CI runs it
 (``.ci/run`` with an empty HOME), passed all five lanes, the fourteen
 steps of releases 1.0 to 1.2, the ten of release 2.0, the six of release
